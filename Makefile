@@ -1,0 +1,78 @@
+TOP := tracking_engine
+HEADS ?= 10
+THREADS ?= 4
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+BUILD := build/$(TOP)
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_DIR := $(BUILD)/lib
+MACRO_LIBS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+RTL_FILES := $(shell python3 scripts/design_files.py files)
+FUNC_SDC := constraints/func/tracking_engine.sdc
+SHIFT_SDC := constraints/shift/tracking_engine.sdc
+SDC_FILES := $(wildcard constraints/func/*.sdc constraints/shift/*.sdc) /opt/signoff/sdc.tcl
+
+include tools/tools.mk
+
+.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views FORCE
+all: synth eqcheck check-macro-inputs
+
+tools-check:
+	$(check_tools)
+
+# macro views for the flow
+macro-views: $(MACRO_LIBS)
+
+$(MACRO_DIR)/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.sh
+	sh scripts/sram_liberty.sh $< $@
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC := $(FUNC_SDC)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(MACRO_LIBS) FORCE
+	@python3 scripts/stage_inputs.py $@ design.json $(RTL_FILES) $(SDC_FILES) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) \
+		$(SYNTH_SCRIPT) tools/tools.mk -- HEADS=$(HEADS) "$(SYNTH_TOOL)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+# equivalence of the synthesized netlist to the RTL
+EQ_DIR := build/eqcheck
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_MODE ?= func
+
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
+	@python3 scripts/stage_inputs.py $@ design.json $(RTL_FILES) $(CELL_LIB) $(MACRO_LIBS) $(EQ_NETLIST) \
+		$(EQCHECK_SCRIPT) scripts/remove_output.py tools/tools.mk -- HEADS=$(HEADS) EQ_MODE=$(EQ_MODE) "$(EQCHECK_TOOL)"
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(check_equivalence)
+	cp $(EQ_DIR)/inputs.sha256 $@
+
+# registers in front of every macro input are reset synchronously
+check-macro-inputs: $(SYNTH_DIR)/macro_inputs.log
+
+$(SYNTH_DIR)/macro_inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(CELL_LIB) $(MACRO_LIBS) scripts/check_macro_inputs.tcl
+
+$(SYNTH_DIR)/macro_inputs.log: $(SYNTH_DIR)/macro_inputs.sha256
+	TOP=$(TOP) NETLIST=$(SYNTH_NETLIST) CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+		sta -no_init -no_splash -exit scripts/check_macro_inputs.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+FORCE:
