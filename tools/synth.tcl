@@ -1,0 +1,39 @@
+set top $::env(TOP)
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries, macros last
+read_liberty $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+
+# design
+read_rtl -top $top -parameter HEADS=$::env(HEADS) {*}$::env(RTL_FILES)
+
+# registers stay as written and store their own value, so the register-level checks after synthesis can pair them
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# an instantiated clock gate that is held open would be removed without this
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+synthesize -stages $out/stages
+
+write_netlist $out/$top.v
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_memories > $out/memories.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
+report_self_check -steps > $out/self_check.rpt
+write_register_record $out/registers.tsv
