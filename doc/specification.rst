@@ -2,7 +2,35 @@
 Tracking engine specification
 =====================================
 
-.. This file grows section by section. The sections below fix the internal interfaces.
+The tracking engine keeps ``HEADS`` diamond NV magnetometer heads (10 in this release) locked to their ODMR lines and turns the tracked line positions into the field and temperature at each head.
+Every head hops its microwave synthesizer over eight lines at up to 64 offsets a line, correlates the photon counts that come back against four line-shape weights of each offset, and keeps the sums and servo state of every line.
+When a head finishes a sweep, a shared unit closes the PI loop of each of its lines and maps the eight line deviations through the head's pseudo-inverse to Bx, By, Bz and T, which are stored in a snapshot memory and sent on an AXI4-Stream port.
+The block is one flat level, ``tracking_engine``, on sky130hd at 104 MHz, with ``HEADS`` + 4 SRAM macros (14 at ``HEADS`` = 10), and it also carries the chip's 136-bit raw-capture stream across its outline in two register stages.
+Ports, registers and the behaviour seen at the ports are specified in "Tracking engine interface" and are not repeated here.
+
+The block is implemented flat. A hardened head would block met1 to met4 over its area, and because met5 is kept for the chip's power mesh, every north-south wire and the pass-through would then need a channel between partitions that the 7 mm2 outline cannot hold.
+
+Data flow
+=========
+
+A sweep visits the enabled lines of a head in increasing line number, and each line's offsets in turn.
+For every hop the hop sequencer adds the hop's offset to the line's working center and sends the sum north as a tuning word with a one-cycle strobe.
+The front end answers with at most one count bin per cycle and marks the last bin of the dwell. The dwell length is the front end's.
+
+The correlator bank multiplies each bin by the four weights of its hop, which were prefetched from the head's weight RAM during the previous dwell, and accumulates the four products over the dwell.
+At the end of the dwell the four dwell sums are added into the line's sums in the bank of the sweep that the dwell belongs to.
+The first dwell of a line in a sweep loads the sums instead of adding and sets the line's visited bit for that bank, so a bank is not cleared explicitly.
+
+At the sweep boundary the head swaps its sum banks, clears the visited bits of the new current bank, copies each line's ``NEXT`` into ``WORKING`` and raises its update request.
+The sequencer reads only ``WORKING``, so one pass over a line uses one center.
+The shared unit serves the waiting heads in turn over the state chain. For each visited line it computes the new integrator, the deviation and the next center from the finished slope sum, writes ``INTEGRATOR`` and ``NEXT`` back and keeps the deviation.
+A line that was not visited keeps its state, and its deviation is ``NEXT`` less ``NOMINAL``.
+The solve then multiplies the eight deviations by the head's 4 x 8 pseudo-inverse, adds the head's offsets and writes the head's record into the snapshot write bank, and the result stream sends it as one beat.
+The error measured in sweep k therefore steers the tuning words of sweep k + 2. This delay is fixed, and the loop gains must allow for it.
+The arithmetic is given in "Tracking engine interface, section Servo and solve".
+
+Host accesses arrive over APB on ``pclk`` and cross into ``clk`` in the APB bridge.
+Accesses to a head's registers, line state and weights travel on the state chain at lower priority than the shared unit. The engine registers and the four table banks are reached from ``control_registers`` directly.
 
 Modules
 =======
@@ -24,7 +52,7 @@ One module a file in ``rtl/``, named as the file.
      - parameter ``HEADS`` (10, accepted 6 to 11), ports of the interface, the head ring, the shared units
    * - ``tracking_head``
      - HEADS
-     - the head's four units, its registers and its node on the state chain; parameter ``HEAD``
+     - the head's four units, its registers and its node on the state chain, with parameter ``HEAD``
    * - ``hop_sequencer``
      - HEADS
      - line and offset counters, offset generator, tuning word adder and output register
@@ -65,36 +93,201 @@ One module a file in ``rtl/``, named as the file.
      - wrapper
      - asynchronous assertion, synchronous release, bypassed by the reset port when ``test_mode`` is set
 
-Port 1 of every macro is tied off: ``csb1`` high, ``clk1`` to the macro's clock, ``addr1`` zero.
-Every macro's read data is registered in its wrapper on the rising edge after the read, because the macro gives read data after the falling edge.
+Every array, port width, macro count and floorplan position follows ``HEADS``.
 
-Reset distribution
-==================
+Correlator and line state
+=========================
+
+Pipeline
+--------
+
+A bin at the ports in cycle t moves through the head as below. Each row gives the cycle in which the register holds the bin's value.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 25 12 63
 
-   * - net
-     - domain
-     - use
-   * - ``core_reset_n``
-     - clk
-     - ``rst_n`` sampled by two flops with no reset, so it asserts and releases on ``clk`` edges. Used as a synchronous reset by all ``clk`` logic, and above all by every register that drives a macro input.
-   * - ``port_reset_n``
-     - clk
-     - asynchronous assertion, synchronous release. Used only by ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid``.
-   * - ``apb_reset_n``
-     - pclk
-     - asynchronous assertion, synchronous release of ``presetn``, used by the bridge's ``pclk`` half.
-   * - ``core_reset_seen``
-     - pclk
-     - ``core_reset_n`` low, synchronized into ``pclk``
-   * - ``apb_reset_seen``
-     - clk
-     - ``apb_reset_n`` low, synchronized into ``clk``
+   * - register
+     - cycle
+     - contents
+   * - ports
+     - t
+     - ``bin_valid``, ``bin_last``, ``bin_count``
+   * - bin input register
+     - t + 1
+     - the bin, its last flag and the bank and first-dwell flag of its line, in the head's band
+   * - multiply stage 1
+     - t + 2
+     - partial products of the four 8 x 8 multiplies
+   * - multiply stage 2
+     - t + 3
+     - four products of the unsigned count and a signed weight
+   * - dwell accumulator
+     - t + 4
+     - loaded with the product on the first bin of a dwell, added to otherwise
+   * - line sum
+     - t + 5
+     - written on the last bin of a dwell, into the bank carried with the bin
 
-With ``test_mode`` set every one of these follows its reset port directly.
+For dwells that follow each other without a gap, the line-sum adder takes the finished dwell's total from the accumulators in cycle t + 4, and the next dwell's first product loads the accumulators at the end of that cycle. The clear therefore costs no cycle.
+This accumulate-or-load and the line-sum add are the paths of the head that must close in one cycle while bins arrive every cycle.
+
+The bank and the first-dwell flag travel with the bin because the last dwell of a sweep reaches the line sums three cycles after the boundary has swapped the banks.
+The update request is raised in the cycle after the last dwell's sums and visited bit have been written, so the shared unit never reads a finished bank that is still being written.
+
+Weight prefetch
+---------------
+
+At the start of each dwell the sequencer gives the line and offset of the next hop, including the first hop of the next sweep.
+The weight RAM wrapper reads the word at address {line, offset} into a holding register in any cycle of the dwell, and the word moves into the multipliers' clock-gated weight register with the first bin of the next dwell.
+Because a dwell holds at least two bins, the prefetch takes one of at least two cycles and a host access waits at most one cycle.
+
+Hop latency
+-----------
+
+The hop latency is counted from the cycle in which ``bin_last`` is at the port to the cycle in which ``tune_strobe`` is at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - t
+     - ``bin_last`` at the port
+   * - t + 1
+     - bin input register
+   * - t + 2
+     - sequencer advance: line and offset counters and the offset register, which loads ``OFFSET_START`` for index 0 and adds ``OFFSET_STEP`` otherwise. At a sweep boundary ``NEXT`` is copied into ``WORKING`` on the same edge.
+   * - t + 3
+     - center plus offset
+   * - t + 4
+     - output register in the north pin strip, ``tune_strobe`` and ``tune_word`` at the ports
+
+The design uses 4 cycles of the 6-cycle settling budget of the synthesizers.
+The two spare cycles are kept for a repeater register on the route from the head's band to the north pin strip, if placement needs one. Such a register must delay the strobe and the word alike.
+
+Longest dwell without saturation
+--------------------------------
+
+A weight lies in -128 to 127 and a count in 0 to 255, so a bin adds at most 255 x 128 = 32,640 in magnitude to a dwell sum.
+Over the 64 offsets of a line, dwells of D bins give a line sum of at most 64 x 32,640 x D = 2,088,960 x D.
+At D = 1,027 this is 2,145,361,920, below 2^31 - 1 = 2,147,483,647, and 1,027 bins is the limit that the interface guarantees.
+The exact bound is one bin higher. At D = 1,028 the sum reaches 2,147,450,880, which still fits, and at D = 1,029 it reaches -2,149,539,840, beyond -2^31.
+A test of saturation must therefore use dwells of at least 1,029 bins at weight -128 and count 255 on all 64 offsets.
+The dwell accumulators saturate too, but they hold one dwell and cannot saturate below 65,794 bins.
+
+Shared unit
+===========
+
+Service of one head
+-------------------
+
+For head h the shared unit reads ``HEAD_STATUS`` and ``SWEEP_COUNT``, then for each line the words that the servo needs (``FINISHED_SLOPE``, ``INTEGRATOR`` and ``NOMINAL`` for a visited line, ``NEXT`` and ``NOMINAL`` for another), writes ``INTEGRATOR`` and ``NEXT`` of each visited line, and last writes ``UPDATE_DONE``, which lowers the head's update request.
+The reads of the next waiting head are issued while the current head is served, so the ring's round trip is paid once in a busy period.
+The 20 pseudo-inverse words of the head are read from the bank in use, and the record is written as 16 words into the snapshot write bank.
+
+The next head is chosen, the lowest waiting head number first, when its first read is issued. A head whose request rises after that waits for the following choice.
+
+Resources
+---------
+
+The multiply-accumulate takes one multiply a cycle, and each request on the chain takes one slot a cycle.
+With every line visited, one head's service needs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - resource
+     - per head
+     - made up of
+   * - multiplies
+     - 48
+     - 16 for the servo (KI x e and KP x e of each line) and 32 for the solve (4 x 8)
+   * - chain slots
+     - 43
+     - 2 status reads, 24 line reads, 16 writes and the ``UPDATE_DONE`` write
+   * - pseudo-inverse reads
+     - 20
+     - 16 coefficient words and 4 offset words
+   * - snapshot writes
+     - 16
+     - one record
+
+The multiplier is the limiting resource at 48 cycles a head. The chain carries 43 requests in that time and leaves 5 slots a head for host accesses.
+To keep the multiplier busy, each line read of the next head must be issued at least one ring round trip before the multiply that uses it, and its status reads one round trip before its line reads.
+Two round trips (32 cycles at ``HEADS`` = 11) are as long as the 32 multiplies of a solve, so the next head's status reads are issued during the current head's servo and its line reads during the solve.
+The record is written from a buffer, so that a wait for the snapshot bank does not stop the multiplier.
+
+Busy period
+-----------
+
+The worst case is a sweep end shared by all heads with every line visited. The busy period then runs as below, where the ring round trip is ``HEADS`` - 1 + ``NODE_DELAY`` cycles.
+The multiply-accumulate latency is not yet fixed by the RTL and is budgeted at 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - HEADS = 10
+     - HEADS = 11
+   * - ``bin_last`` at the ports to the update request
+     - 5
+     - 5
+   * - first status read injected
+     - 1
+     - 1
+   * - status reads of the first head return
+     - 15
+     - 16
+   * - first line reads injected, after the visited bits are known
+     - 1
+     - 1
+   * - first line reads return
+     - 15
+     - 16
+   * - multiplies, 48 a head
+     - 480
+     - 528
+   * - multiply-accumulate latency
+     - 8
+     - 8
+   * - offset, saturation and the last result word written
+     - 2
+     - 2
+   * - wait while the stream reads the last head's previous record
+     - 4
+     - 4
+   * - last record complete in the snapshot bank
+     - 531
+     - 581
+   * - record read by the stream, ``res_tvalid`` raised
+     - 7
+     - 7
+   * - last beat on the stream
+     - 538
+     - 588
+
+The first head of a busy period pays two round trips because its line reads depend on the visited bits in its ``HEAD_STATUS``. Every later head's reads are hidden under the previous head's service.
+Both totals stay below the 1,024 cycles allowed, with 436 cycles left at ``HEADS`` = 11. The reference model computes the exact figure and the workload run measures it.
+
+Overrun
+-------
+
+A head is held for an overrun when its sweep ends while its previous update request is still up (see "Tracking engine interface, section Sweep boundary").
+Counted from the ``bin_last`` that ends a sweep, every head's update is complete within the busy period above, 531 cycles at ``HEADS`` = 10 and 581 at ``HEADS`` = 11, provided that no head is served twice in that time.
+No head can overrun while every running head's sweeps last at least that long. If one head's sweeps are shorter, that head can be served twice in one busy period, and any head can then overrun.
+A sweep of n hops with dwells of at least b bins lasts at least n x b cycles.
+When every running head sweeps all 8 lines at 64 offsets, each sweep lasts at least 1,024 cycles and no head can overrun. A sweep of one line at 64 offsets with dwells of 8 bins (512 cycles) can overrun.
+
+Host access rules
+-----------------
+
+Line enables, offset count, offset start and step decide which weight word the prefetch reads for each hop and to which line a dwell's sums are added.
+A change on a running head could pair one line's counts with another line's prefetched weights, so these writes, and the host writes of ``NOMINAL``, ``NEXT`` and ``INTEGRATOR``, are refused with an error while the head runs or is pending (access H in "Tracking engine interface, section Head region").
+The shared unit's own writes of ``NEXT`` and ``INTEGRATOR`` are chain requests with ``host`` = 0 and are always taken.
 
 State chain
 ===========
@@ -128,7 +321,11 @@ Node timing. ``request_out`` is ``request_in`` registered, every cycle. ``reply_
 Node 0's ``reply_in`` is idle. A request injected on node 0's ``request_in`` in cycle s therefore returns on node HEADS - 1's ``reply_out`` in cycle s + HEADS - 1 + ``NODE_DELAY`` for every head.
 Every request gets exactly one reply, writes too. A reply has ``error`` set for an unmapped index, an access refused by the head's rules, or a host access to ``UPDATE_DONE``.
 
+A request injected in cycle s reaches node k in cycle s + k, and its reply leaves node k in cycle s + k + 6 and then moves one node a cycle, as the request did.
+The reply thus stays 6 cycles behind its own request all the way round, and the replies of requests injected in different cycles stay in different slots. A chain with requests going out and replies coming back would let a far head's reply meet a near head's.
+
 A weight RAM access from the chain waits at most one cycle behind a prefetch and is answered within the node delay.
+Such a read uses one cycle of wait, one for the wrapper's input registers, one for the macro access, one for the read data register and one to reach ``reply_out``, which is 5 of the 6 cycles. A node whose reply is ready early holds it until its slot.
 
 Head ports
 ==========
@@ -171,9 +368,368 @@ Head ports
      - in, out
      - ``chain_reply_t``
 
-Service of one head
-===================
+Memories
+========
 
-For head h the shared unit reads ``HEAD_STATUS`` and ``SWEEP_COUNT``, then for each line the words that the servo needs (``FINISHED_SLOPE``, ``INTEGRATOR`` and ``NOMINAL`` for a visited line, ``NEXT`` and ``NOMINAL`` for another), writes ``INTEGRATOR`` and ``NEXT`` of each visited line, and last writes ``UPDATE_DONE``, which lowers the head's update request.
-The reads of the next waiting head are issued while the current head is solved, so the ring's round trip is paid once in a busy period.
-The 20 pseudo-inverse words of the head are read from the bank in use, and the record is written as 16 words into the snapshot write bank.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 8 25 22
+
+   * - bank
+     - macro
+     - count
+     - requesters on port 0, in priority
+     - contents
+   * - weight RAM
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - HEADS
+     - correlator prefetch, chain
+     - 8 lines x 64 offsets, one word of four weights at {line, offset}
+   * - pseudo-inverse 0 and 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - shared unit, host
+     - 20 words a head, 220 of 256 words at ``HEADS`` = 11
+   * - snapshot 0 and 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - shared unit, result stream, host
+     - 16 words a head, 176 of 256 words at ``HEADS`` = 11
+
+Only port 0 (read and write) of each macro is used. Its pins lie on the bottom edge and the lower part of the left edge, and each macro is placed in its drawn orientation or mirrored so that this edge faces the band of its logic.
+Port 1 of every macro is tied off: ``csb1`` high, ``clk1`` to the macro's clock, ``addr1`` zero.
+Each wrapper grants port 0 to one requester a cycle in the fixed priority of the table, so two requests never meet on one macro and a read always returns a whole word.
+The outcomes at the ports where requests meet are given in "Tracking engine interface, section Where requests meet".
+
+Every macro's read data is registered in its wrapper on the rising edge after the read, because the macro gives read data after the falling edge.
+That path has half a period less setup uncertainty, 4.51 ns, for the macro's access time and the wire, so the read data register is placed next to the macro's data pins and the macro's clock pin is balanced against it.
+
+Weight RAM
+----------
+
+The prefetch goes first and a chain access waits at most one cycle, as the weight prefetch above requires.
+A host write to the word that is prefetched in the same cycle is seen from the next dwell that reads the word.
+
+Pseudo-inverse banks
+--------------------
+
+The shared unit reads the bank in use. A bank change command takes effect at the start of the next head's service, so a record never mixes two banks, and ``ENGINE_STATUS[2]`` shows the bank in use.
+The engine counts as running until no head is running or pending and the shared unit is idle. While it runs, host writes to the bank in use, or to the bank named by a pending change, are refused, so a solve never reads a table that the host is rewriting.
+
+Snapshot banks
+--------------
+
+The shared unit writes the write bank, the result stream reads the bank stored with each pending record, and the host may read the other bank.
+The banks exchange on a host command between two heads' services.
+Each record, once written, is pending together with the number of the bank that holds it, and the stream reads that bank whatever exchanges follow. A bank exchange thus never sends an older record as new or mixes two records in one beat.
+The stream reads the four words of a record in at most four cycles. The shared unit does not start a head's record while the stream reads that head's record, and the stream does not take a record that is being written.
+
+Pass-through
+============
+
+``raw_in_valid`` and ``raw_in_data`` are registered once near the west edge and once near the east edge, and leave on ``raw_out_*`` two cycles after they entered.
+The two stages hold 137 bits each. The only long segment, about 3.5 mm along the north band, lies between them and has a whole cycle.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 35 25
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port
+     - 9.615 ns (104 MHz)
+     - func
+   * - ``pclk``
+     - port
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - func
+   * - ``clk``, ``pclk``
+     - ports
+     - 40 ns (25 MHz scan shift)
+     - shift
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+Uncertainty is 0.30 ns for setup and 0.04 ns for hold in both modes, at ss, 1.60 V, 100 C, and hold is also checked at ff.
+The maximum transition is 1.5 ns.
+
+The only crossing is the APB bridge. A request level and an acknowledge level each pass a two-flop synchronizer, and the address and data are held stable while the request is up.
+
+Port timing
+-----------
+
+The time left inside the block is the period less the external delay and the setup uncertainty. Minimum input and output delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 14 38
+
+   * - ports
+     - edge
+     - external
+     - internal
+     - registered at
+   * - ``bin_*``
+     - south
+     - 3.40 ns
+     - 5.92 ns
+     - bin input register in the head's band
+   * - ``tune_*``
+     - north
+     - 5.00 ns
+     - 4.32 ns
+     - output register in the north pin strip
+   * - ``raw_in_*``
+     - west
+     - 4.80 ns
+     - 4.52 ns
+     - first pass-through stage
+   * - ``raw_out_*``
+     - east
+     - 4.80 ns
+     - 4.52 ns
+     - second pass-through stage
+   * - ``res_*``
+     - east
+     - 4.30 ns
+     - 5.02 ns
+     - skid buffer near the east edge
+   * - ``apb_*``
+     - west
+     - 16.0 ns
+     - 23.7 ns
+     - bridge, ``pclk`` side
+
+Resets
+======
+
+Reset distribution
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - net
+     - domain
+     - use
+   * - ``core_reset_n``
+     - clk
+     - ``rst_n`` sampled by two flops with no reset, so it asserts and releases on ``clk`` edges. Used as a synchronous reset by all ``clk`` logic, and above all by every register that drives a macro input.
+   * - ``port_reset_n``
+     - clk
+     - asynchronous assertion, synchronous release. Used only by ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid``.
+   * - ``apb_reset_n``
+     - pclk
+     - asynchronous assertion, synchronous release of ``presetn``, used by the bridge's ``pclk`` half.
+   * - ``core_reset_seen``
+     - pclk
+     - ``core_reset_n`` low, synchronized into ``pclk``
+   * - ``apb_reset_seen``
+     - clk
+     - ``apb_reset_n`` low, synchronized into ``clk``
+
+With ``test_mode`` set every one of these follows its reset port directly.
+
+Core reset assertion
+--------------------
+
+Every register that drives an SRAM input is reset synchronously, two ``clk`` cycles after ``rst_n`` falls.
+An asynchronous assertion close to a clock edge could change chip select or address inside the macro's setup and hold window and corrupt the access.
+The rest of the ``clk`` logic uses the same synchronous reset, and only the three port strobes of ``port_reset_n`` fall at once.
+Zero-delay simulation cannot show this fault, so the structure is held by a check that no register driving a macro input has an asynchronous reset.
+
+Minimum length
+--------------
+
+Each reset must last until the other domain has seen it, through its own synchronizer and then the other domain's.
+A two-flop synchronizer needs up to 3 periods of its clock to pass a level that changes at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 32 20
+
+   * - reset
+     - own domain
+     - other domain
+     - total
+   * - ``rst_n``
+     - ``core_reset_n``, up to 3 ``clk`` periods, 28.8 ns
+     - ``core_reset_seen``, up to 3 ``pclk`` periods, 120 ns
+     - 148.8 ns
+   * - ``presetn``
+     - ``apb_reset_n``, at once
+     - ``apb_reset_seen``, up to 3 ``clk`` periods, 28.8 ns
+     - 28.8 ns
+
+The minimum length of both resets is 160 ns, which is 4 ``pclk`` periods and covers the longer case with 11 ns to spare.
+``presetn`` takes the same figure so that one length serves each reset alone and both together.
+
+APB bridge through a reset
+--------------------------
+
+While either side sees the other in reset, it returns its half of the handshake to idle, so either reset alone leaves the bridge idle on both sides.
+The held address, write data and read data have no reset. An access that a reset cuts therefore takes full effect or none, never an effect with cleared words, as tabulated in "Tracking engine interface, section Resets".
+
+After ``presetn`` alone, the ``clk`` side finishes an access that it had taken and discards the reply, and it takes no new request until then.
+A new read after the reset thus gets its own data and not the reply of the cancelled read that may still be on the chain.
+
+Power
+=====
+
+The supplies are ``VPWR`` and ``VGND``, with the block's pins on met5.
+The grid has met1 rails in the standard-cell rows, met4 straps wherever there are cells, and met5 straps across the whole core at the chip mesh pitch.
+The SRAMs' met4 supply bars run along their short edges. Because every macro keeps its drawn orientation or its mirror image, these bars stay vertical and every horizontal met5 strap that passes over a macro crosses and joins them.
+Signals stay on met1 to met4.
+
+Static IR drop is at most 3% on each rail at ss_100C_1v60, which is 48 mV on 1.60 V, with each SRAM taken at 5 mW, or 3.13 mA.
+At ``HEADS`` = 10 the 14 macros draw 43.8 mA. The cells' current comes from the activity of the workload run.
+
+Scan and test
+=============
+
+Every flop except the synchronizers' first stages is a muxed-D scan flop, swapped in after the floorplan and stitched by location after global placement.
+There are 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk`` (``scan_in[16]``), and no chain crosses a domain.
+At ``HEADS`` = 10 the ``clk`` chains hold about 2,500 flops each, so one load takes about 100 us at 25 MHz.
+Clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed by the reset port when ``test_mode`` is set.
+Clock gates are placed in ``line_state`` (one per line and bank), in the correlator's weight registers and in the shared unit.
+
+Floorplan
+=========
+
+The floorplan is given in "Tracking engine floorplan". In short, the outline is a rectangle of about 2:1 with its long edges north and south.
+The macros stand in three rows with two bands of logic between them, and pin strips along the north and south edges.
+Each head's logic is placed in the band beside its weight RAM, its bins reach the band through the gaps of the south row, and its tuning words reach the north pin strip through the gaps of the north row.
+The pass-through runs along the north band, and the heads follow each other in ring order.
+
+The first outline is 3,560 x 1,780 um (6.34 mm2), from the estimated cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item, ``HEADS`` = 10
+     - area
+   * - 10 weight RAMs of 683.10 x 416.54 um
+     - 2.845 mm2
+   * - 4 table banks of 479.78 x 397.50 um
+     - 0.763 mm2
+   * - macro halos
+     - 0.15 mm2
+   * - area left for cells
+     - 2.58 mm2
+   * - standard cells with scan flops, estimated
+     - 1.4 mm2
+   * - utilization
+     - 54%
+
+Utilization is standard-cell area over core area less macros and their halos. The target is 55% at the start of placement, and each head region has its own density budget as well as the global figure.
+If no arrangement keeps every head region routable at 55%, the outline that routes and the utilization that it gives are recorded here against the target.
+
+Sizing
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - estimate
+     - flops
+     - cells
+     - macros
+   * - one head
+     - 3,700
+     - 7,800
+     - 1
+   * - shared unit, bridge, stream and pass-through
+     - 2,800
+     - 12,000
+     - 4
+   * - ``HEADS`` = 6
+     - 25,000
+     - 58,800
+     - 10
+   * - ``HEADS`` = 10
+     - 39,800
+     - 90,000
+     - 14
+   * - ``HEADS`` = 11
+     - 43,500
+     - 97,800
+     - 15
+
+Line state holds 3,088 of a head's flops. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 flops in all.
+Flops of 20 to 26 um2 dominate the area, which is why the cells come to about 1.4 mm2 rather than the 1.0 mm2 first estimated.
+``HEADS`` may be set from 6 to 11. It is chosen from the cell count and area of the first synthesis, and the outline is derived again from the same result.
+
+Screened grade
+==============
+
+The screened navigation grade is an ECO on the routed A0 database, with its own sign-off configuration ``tracking_engine_screened``. A0 and the screened grade both ship.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - target
+     - A0
+     - screened
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - maximum transition
+     - 1.5 ns
+     - 0.9 ns
+   * - hold buffers
+     -
+     - under 2% of cell area, about 28,000 um2
+   * - instances added or resized
+     -
+     - at most 3%, about 2,700 at ``HEADS`` = 10
+
+The ECO uses legalizing moves only and keeps setup met. Macros, pins, clock tree and scan order stay frozen, and the result is proved equivalent to the frozen netlist.
+
+Sign-off names
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - level and configuration
+     - ``tracking_engine``, signoff/tracking_engine.toml including signoff/tracking_engine.limits.toml
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk``, ``pclk``
+   * - port prefixes
+     - ``bin_``, ``tune_``, ``raw_in_``, ``raw_out_``, ``res_``, ``apb_``, ``scan_``
+
+The workload run of the testbench prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - figure
+     - measured
+     - required
+   * - ``FIGURE solve_cycles``
+     - cycles from a ``bin_last`` that ends a sweep on all heads at once to the first cycle of ``res_tvalid`` for the last head's beat, with ``res_tready`` high
+     - at most 1,024
+   * - ``FIGURE hop_cycles``
+     - largest hop latency over all hops outside an overrun hold
+     - at most 6
+   * - ``FIGURE passthrough_cycles``
+     - cycles from ``raw_in_valid`` to ``raw_out_valid``
+     - 2
+   * - ``FIGURE bin_rate_permille``
+     - bins accepted per 1,000 valid bins offered to running heads that are not held
+     - 1,000

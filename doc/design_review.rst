@@ -1,0 +1,96 @@
+=====================================
+Tracking engine design review
+=====================================
+
+The plan was reviewed in two rounds by readers who had only the requirements and the plan, and who reported only the faults that they could show with a concrete case.
+Findings R1 to R11 come from the first round and S1 to S5 from the second. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Ten heads end their sweeps together with 20-bin dwells. The servo rewrites head 5's line 0 center about 250 cycles into the next sweep, so offsets 0 to 9 use the old center and 10 to 63 the new one, and the split depends on the service slot.
+     - serious
+     - The servo writes ``NEXT``, and ``WORKING`` is loaded from it only at the sweep boundary, so the error of sweep k steers sweep k + 2. Host writes to line state are refused while the head runs or is pending.
+     - bench runs workload and servo
+   * - R2
+     - A line is disabled after a sweep with slope sum S. Its bank keeps S, and every second sweep adds KI x e(S) to the integrator until it wraps.
+     - serious
+     - A visited bit per line and bank is set by the line's first dwell and cleared at the bank swap. An unvisited line keeps ``INTEGRATOR`` and ``NEXT``, and its deviation is ``NEXT`` less ``NOMINAL``.
+     - bench run servo
+   * - R3
+     - The sink stalls past a sweep and head 3's record stays unsent while the next one is written. A read and a write of one address on two macro ports give undefined data or a beat from two sweeps.
+     - serious
+     - Each macro uses one port behind a fixed-priority arbiter. The shared unit waits while the stream reads a record, and the stream does not take a record that is being written.
+     - bench run stall
+   * - R4
+     - ``presetn`` clears the held address and data 8 ns after a write request rises, and the ``clk`` side then writes 0 to address 0. In the mirror case ``rst_n`` clears the read data after the acknowledge, and the read completes without error with reset data.
+     - serious
+     - The held address, write data and read data have no reset, so an access cut by either reset takes full effect or none, as stated for each point of the handshake.
+     - bench runs reset_core and reset_apb
+   * - R5
+     - The engine is stopped after a sweep end and head 9's pseudo-inverse words are rewritten during its solve, which then mixes eleven new words with nine old. The term "active bank" meant either the commanded bank or the bank in use.
+     - serious
+     - The engine counts as running until no head is running or pending and the shared unit is idle. Until then writes to the bank in use, or to the bank named by a pending change, are refused. A status bit shows the bank in use.
+     - bench run banks
+   * - R6
+     - With 1.3 mm2 of cells, 55% was reached only by counting the pin strips and the pockets beside the table banks and leaving out the halos. The head regions came to 72 to 78%.
+     - serious
+     - The outline is derived with the halos counted and a density budget for each head region. If no arrangement routes at 55%, the outline that routes and its utilization are recorded against the target.
+     - utilization script, global route without overflow
+   * - R7
+     - A macro turned a quarter turn has its met4 supply bars parallel to the horizontal met5 straps, which then land on a 1.74 um bar only by chance. Every macro fails the supply and IR checks.
+     - serious
+     - The macros keep their drawn orientation or its mirror image in three rows, so every met5 strap crosses the supply bars.
+     - floorplan check, sign-off macros, grid and ir checks
+   * - R8
+     - The 530-cycle service figure assumed a multiplier that never waits. Serving the heads one after the other pays the ring round trip and the pipeline drain for each head, 902 to 1,012 cycles at eleven heads, and the overrun rule rested on the low figure.
+     - serious
+     - The next head's reads are issued during the current head's service, so the round trip is paid once in a busy period. The busy period is derived as 588 cycles at ``HEADS`` = 11.
+     - bench run workload (``FIGURE solve_cycles``)
+   * - R9
+     - With count 255 and weight -128 on all 64 offsets, the 32-bit line sums wrap on dwells of 1,029 bins, and the slope sum changes sign, so the servo steers away from the line.
+     - minor
+     - Dwell and line sums saturate and set a sticky flag, and the integrator saturates. The longest dwell without saturation is stated (1,027 bins, exact bound 1,028).
+     - bench run saturation
+   * - R10
+     - No macro edge holds the clock and control pins of both ports, so any orientation leaves one port's pins facing the die edge.
+     - minor
+     - Only port 0 is used, and each row is oriented so that the port 0 edge faces its band.
+     - floorplan check, routing
+   * - R11
+     - IR drop was to be judged at the typical corner, while the targets hold at ss, 1.60 V, 100 C.
+     - minor
+     - IR drop is judged at ss_100C_1v60 with 5 mW per SRAM, which is 48 mV of drop and 3.13 mA a macro. The corner is in the locked limits.
+     - sign-off ir check at ss_100C_1v60
+   * - S1
+     - The snapshot banks exchange while a record waits for a stalled sink. The stream then sends an older record as new, or mixes two sweeps in one beat.
+     - serious
+     - Each pending record keeps the number of its bank, and the stream reads that bank whatever exchanges follow.
+     - bench runs banks and stall
+   * - S2
+     - After ``presetn`` alone, a new APB read receives the reply of the cancelled read that is still on the chain.
+     - serious
+     - The ``clk`` side finishes and discards an access that it had taken, and takes no new request until then.
+     - bench run reset_apb
+   * - S3
+     - With requests going out and replies coming back, a far head's reply meets a near head's, or the reply of a weight RAM read that waited behind a prefetch.
+     - serious
+     - One ring carries requests and replies in the same direction, and every node replies a fixed 6 cycles after the request passes it.
+     - bench runs tables and workload
+   * - S4
+     - ``rst_n`` falls just before a clock edge, and the asynchronous reset changes an SRAM's chip select or address inside the macro's window, which corrupts the access.
+     - serious
+     - Every register that drives a macro input is reset synchronously, two cycles after ``rst_n`` falls, and the reset's minimum length covers this delay. Zero-delay simulation cannot show the fault.
+     - macro input check for the structure, bench run reset_core for the behaviour
+   * - S5
+     - The line enables, offset count, start or step change on a running head. The counts of one line are then paired with the prefetched weights of another.
+     - serious
+     - These writes are refused with an error while the head runs or is pending.
+     - bench run config_guard
