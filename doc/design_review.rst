@@ -57,7 +57,7 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. The f
    * - R9
      - With count 255 and weight -128 on all 64 offsets, the 32-bit line sums wrap on dwells of 1,029 bins, and the slope sum changes sign, so the servo steers away from the line.
      - minor
-     - Dwell and line sums saturate and set a sticky flag, and the integrator saturates. The longest dwell without saturation is stated (1,027 bins, exact bound 1,028).
+     - Dwell and line sums saturate and set a sticky flag, and the integrator saturates. The longest dwell without saturation is stated (1,028 bins).
      - bench run saturation
    * - R10
      - No macro edge holds the clock and control pins of both ports, so any orientation leaves one port's pins facing the die edge.

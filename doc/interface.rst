@@ -187,18 +187,20 @@ Correlation
 Each weight word holds four signed 8-bit weights: slope, value, width and baseline. Each accepted bin, as an unsigned count c, adds c x w for each of the four weights w of its hop to that weight's dwell sum.
 At the end of the dwell the four dwell sums are added into the line's four sums of the current bank. The first dwell of a line in a sweep loads the sums instead of adding and sets the line's visited bit for that bank.
 Dwell sums and line sums are 32-bit two's complement and saturate at -2^31 and 2^31 - 1. A saturation sets the line's overflow flag in ``HEAD_FLAGS``.
-A bin adds at most 255 x 128 = 32,640 in magnitude, so with 64 offsets a line's sums cannot saturate while every dwell holds at most 1,027 bins.
+A bin adds at most 255 x 128 = 32,640 in magnitude, so with 64 offsets a line's sums cannot saturate while every dwell holds at most 1,028 bins, and a dwell of 1,029 bins or more can saturate them.
 
 Sweep boundary
 --------------
 
-When the last dwell of a sweep ends the head does, in one cycle: swap the sum banks, clear the visited bits of the new current bank, copy each line's ``NEXT`` into ``WORKING``, count the sweep in ``SWEEP_COUNT`` and raise its update request.
+When the last dwell of a sweep ends the head does, in one cycle: swap the sum banks, clear the visited bits of the new current bank, copy each line's ``NEXT`` into ``WORKING`` and count the sweep in ``SWEEP_COUNT``.
+It raises its update request once the last dwell's sums and visited bit are in the finished bank, at most 6 cycles after the boundary. Bins of the next sweep go to the new current bank from the first one.
 The update request stays up until the shared unit has written the line's new ``NEXT`` and ``INTEGRATOR`` words of every line and then ``UPDATE_DONE``.
 If a sweep ends while the head's previous update request is still up, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. The hop latency of that hop is then longer than 4 cycles.
 
 Starting a head (its ``RUN`` bit rises while the head is stopped) copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
 Clearing a head's ``RUN`` bit lets the head finish its sweep. At that sweep's boundary the head swaps banks and raises its update request as usual, then stops instead of sending a tuning word.
-A head whose ``LINE_ENABLE`` is zero does not start.
+A head whose ``LINE_ENABLE`` is zero does not start, and a head that is pending starts only once its update request has fallen.
+A reset of the ``clk`` domain during a service leaves ``NEXT`` and ``INTEGRATOR`` updated for the lines already written and unchanged for the rest, and the partly written record is not pending.
 A head counts as running from its start until it stops, and as pending while its update request is up.
 
 Servo and solve

@@ -172,8 +172,8 @@ Longest dwell without saturation
 
 A weight lies in -128 to 127 and a count in 0 to 255, so a bin adds at most 255 x 128 = 32,640 in magnitude to a dwell sum.
 Over the 64 offsets of a line, dwells of D bins give a line sum of at most 64 x 32,640 x D = 2,088,960 x D.
-At D = 1,027 this is 2,145,361,920, below 2^31 - 1 = 2,147,483,647, and 1,027 bins is the limit that the interface guarantees.
-The exact bound is one bin higher. At D = 1,028 the sum reaches 2,147,450,880, which still fits, and at D = 1,029 it reaches -2,149,539,840, beyond -2^31.
+At D = 1,028 this is 2,147,450,880, which still fits in the range of -2^31 to 2^31 - 1, so 1,028 bins is the longest dwell that cannot saturate.
+At D = 1,029 the sum can reach -2,149,539,840, beyond -2^31.
 A test of saturation must therefore use dwells of at least 1,029 bins at weight -128 and count 255 on all 64 offsets.
 The dwell accumulators saturate too, but they hold one dwell and cannot saturate below 65,794 bins.
 
