@@ -1,0 +1,31 @@
+proc read_timing_views {} {
+  global slow_lib macro_libs sdc_file platform_dir
+  read_liberty $slow_lib
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir design sdc_file platform_dir threads
+  set_thread_count $threads
+  read_db $build_dir/$stage/$design.odb
+  read_timing_views
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir design
+  file mkdir $build_dir/$stage
+  write_db $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

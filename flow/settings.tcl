@@ -1,0 +1,105 @@
+# design
+set design tracking_engine
+set heads 10
+set build_dir build/$design
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set netlist $build_dir/synth/$design.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_file constraints/func/$design.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set threads 8
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set weight_macro sky130_sram_2kbyte_1rw1r_32x512_8
+set table_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $sram_dir/lef/$weight_macro.lef $sram_dir/lef/$table_macro.lef]
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The SRAM views are typical only, and their 0.04 ns input slew limit stops repair at
+# the slow corner, so the flow reads the run-time copies that synthesis writes.
+set macro_lib_dir build/$design/lib
+if {[info exists ::env(MACRO_LIB_DIR)]} {
+  set macro_lib_dir $::env(MACRO_LIB_DIR)
+}
+set macro_libs [list $macro_lib_dir/${weight_macro}_TT_1p8V_25C.lib $macro_lib_dir/${table_macro}_TT_1p8V_25C.lib]
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+
+# floorplan
+set die_width 3560.0
+set die_height 1780.0
+set core_margin 10.12
+set row_height 2.72
+set site_width 0.46
+
+# macros
+set macro_halo 5.0
+set west_strip 40.02
+set north_strip 30.0
+set middle_channel 300.0
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set head_pattern {^[a-z_]*heads?\\?[[_]([0-9]+)}
+set table_roles {
+  pinverse_0 {pinverse[^0-9.]*0} T0
+  pinverse_1 {pinverse[^0-9.]*1} T1
+  snapshot_0 {snapshot[^0-9.]*0} T2
+  snapshot_1 {snapshot[^0-9.]*1} T3
+}
+set head_slots {S2 S3 ME N3 N2 N1 N0 MW S0 S1}
+set middle_orient {MW MX ME R0}
+
+# pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set pin_pitch 1.84
+
+# power grid
+set rail_width 0.48
+set strap_width_met4 1.6
+set strap_pitch_met4 54.28
+set strap_width_met5 1.6
+set strap_pitch_met5 27.2
+set strap_offset_met5 13.6
+
+# scan
+set scan_chains_clk 16
+set scan_chain_pclk 16
+set scan_exclude {*sync_stage1*}
+set scan_map {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
+  sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+  sky130_fd_sc_hd__dfbbp_1 sky130_fd_sc_hd__sdfbbp_1
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
+}
+
+# placement
+set place_density 0.62
+set target_utilization 0.55
+set max_region_density 0.62
+set routing_layers_signal met1-met4
+set routing_layers_clock met3-met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
