@@ -53,10 +53,10 @@ set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
 set head_pattern {^[a-z_]*heads?\\?[[_]([0-9]+)}
 set table_roles {
-  pinverse_0 {pinverse[^0-9.]*0} T0
-  pinverse_1 {pinverse[^0-9.]*1} T1
-  snapshot_0 {snapshot[^0-9.]*0} T2
-  snapshot_1 {snapshot[^0-9.]*1} T3
+  pinverse_0 {^pinv[^.]*0} T0
+  pinverse_1 {^pinv[^.]*1} T1
+  snapshot_0 {^snapshot[^.]*0} T2
+  snapshot_1 {^snapshot[^.]*1} T3
 }
 set head_slots {S2 S3 ME N3 N2 N1 N0 MW S0 S1}
 set middle_orient {MW MX ME R0}
