@@ -64,13 +64,16 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	cp $(EQ_DIR)/inputs.sha256 $@
 
 # registers in front of every macro input are reset synchronously
-check-macro-inputs: $(SYNTH_DIR)/macro_inputs.log
+MACRO_CHECK_NETLIST ?= $(SYNTH_NETLIST)
+MACRO_CHECK_LOG ?= $(SYNTH_DIR)/macro_inputs.log
 
-$(SYNTH_DIR)/macro_inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(CELL_LIB) $(MACRO_LIBS) scripts/check_macro_inputs.tcl
+check-macro-inputs: $(MACRO_CHECK_LOG)
 
-$(SYNTH_DIR)/macro_inputs.log: $(SYNTH_DIR)/macro_inputs.sha256
-	TOP=$(TOP) NETLIST=$(SYNTH_NETLIST) CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+$(MACRO_CHECK_LOG:.log=.sha256): $(MACRO_CHECK_NETLIST) FORCE
+	@python3 scripts/stage_inputs.py $@ $(MACRO_CHECK_NETLIST) $(CELL_LIB) $(MACRO_LIBS) scripts/check_macro_inputs.tcl
+
+$(MACRO_CHECK_LOG): $(MACRO_CHECK_LOG:.log=.sha256)
+	TOP=$(TOP) NETLIST=$(MACRO_CHECK_NETLIST) CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
 		sta -no_init -no_splash -exit scripts/check_macro_inputs.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
 	tail -1 $@

@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Slack after synthesis is the estimate of the layout at the slow corner (``ss_100C_1v60``), with ideal clocks and
+without on-chip derates. Hold, overflow and DRC count are not measured before placement. Area is the standard-cell
+area without the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 8 8 10 10 18
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC count
+     - area (mm2)
+   * - :doc:`synthesis_heads` HEADS = 6
+     - synthesis
+     - +0.12
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.06
+   * - :doc:`synthesis_heads` HEADS = 7
+     - synthesis
+     - +0.07
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.21
+   * - :doc:`synthesis_heads` HEADS = 8
+     - synthesis
+     - +0.13
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.36
+   * - :doc:`synthesis_heads` HEADS = 10
+     - synthesis, equivalence
+     - +0.10
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.67
+   * - :doc:`synthesis_heads` HEADS = 11
+     - synthesis
+     - +0.11
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.82
