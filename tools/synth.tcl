@@ -32,7 +32,7 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_memories > $out/memories.rpt
-report_estimate > $out/estimate.rpt
+report_estimate -path_count 20 > $out/estimate.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
 report_self_check -steps > $out/self_check.rpt
