@@ -57,4 +57,9 @@ package tracking_pkg;
   localparam logic [15:0] ENGINE_ID = 16'h4D54;
   localparam logic [7:0] ENGINE_VERSION = 8'h01;
 
+  // table regions, byte address [15:12] = 4'hC, table number in [11:10]
+  localparam logic [3:0] TABLE_REGION = 4'hC;
+  localparam logic [3:0] ENGINE_REGION = 4'hF;
+  localparam logic [31:0] UPDATE_DONE_VALUE = 32'h0000_0001;
+
 endpackage
