@@ -470,7 +470,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asynchronous at the port. Each reset's minimum length is 160 ns, which is 4 ``pclk`` periods: the other domain's two-flop synchronizer takes up to 3 periods of its own clock to see it, and the domain's own synchronizer 2 more of its own.
 
-Logic that drives a memory's inputs, and all other state of the ``clk`` domain, is reset synchronously, two ``clk`` cycles after ``rst_n`` falls, so a memory access is never cut inside a cycle. ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid`` fall at once with ``rst_n``.
+Every register that drives a memory's inputs, and all other control state and valid bits of the ``clk`` domain, is reset synchronously, two ``clk`` cycles after ``rst_n`` falls, so a memory access is never cut inside a cycle. Data registers behind a valid bit have no reset. ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid`` fall at once with ``rst_n``.
 
 While the ``clk`` domain is in reset, tuning strobes, ``res_tvalid`` and ``raw_out_valid`` are low, bins are ignored, and an APB access completes with an error and no effect.
 While the ``pclk`` domain is in reset, ``apb_pready`` is low, so an access started in the first cycles after ``presetn`` rises waits until the bridge is out of reset and then completes as usual.
