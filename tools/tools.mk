@@ -22,7 +22,7 @@ endef
 
 # equivalence of $(EQ_NETLIST) to the RTL in $(EQ_DIR); EQ_MODE scan for a stitched netlist
 define check_equivalence
-	$(tool_environment) sh $(EQCHECK_SCRIPT) $(EQ_DIR) $(EQ_NETLIST) $(EQ_STAGES) $(EQ_MODE)
+	$(tool_environment) sh $(EQCHECK_SCRIPT) "$(EQ_DIR)" "$(EQ_NETLIST)" "$(EQ_STAGES)" "$(EQ_MODE)"
 endef
 
 # every tool of the flow answers with its version
