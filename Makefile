@@ -16,7 +16,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
 RTL_FILES := $(shell python3 scripts/design_files.py files)
 FUNC_SDC := constraints/func/tracking_engine.sdc
 SHIFT_SDC := constraints/shift/tracking_engine.sdc
-SDC_FILES := $(wildcard constraints/func/*.sdc constraints/shift/*.sdc) /opt/signoff/sdc.tcl
+SDC_FILES := $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 
 include tools/tools.mk
 
