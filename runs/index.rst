@@ -2,8 +2,8 @@
 Runs
 ====
 
-Slack after synthesis is the estimate of the layout at the slow corner (``ss_100C_1v60``), with ideal clocks and
-without on-chip derates. Hold, overflow and DRC count are not measured before placement. Area is the standard-cell
+Slack after synthesis is the synthesis estimate of the layout at the slow corner (``ss_100C_1v60``), which counts
+the derates and uncertainty of the constraints, estimated wires and an estimated clock tree. Hold, overflow and DRC count are not measured before placement. Area is the standard-cell
 area without the SRAM macros.
 
 .. list-table::

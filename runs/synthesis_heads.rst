@@ -67,8 +67,9 @@ default of the RTL top.
 Timing after synthesis
 ======================
 
-The estimate meets the 9.615 ns clock at every head count, but by 0.07 to 0.13 ns only, before derates,
-clock skew and layout. These register paths are the latest at HEADS = 10:
+The estimate meets the 9.615 ns clock at every head count, but by 0.07 to 0.13 ns only. It counts the 5% derates
+of the constraints (on one head they took the slack from 0.14 to 0.05 ns), but neither placed wires nor the skew
+of a built clock tree. These register paths are the latest at HEADS = 10:
 
 .. list-table::
    :header-rows: 1
