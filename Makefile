@@ -14,9 +14,6 @@ MACRO_DIR := $(BUILD)/lib
 MACRO_LIBS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
 
 RTL_FILES := $(shell python3 scripts/design_files.py files)
-FUNC_SDC := constraints/func/tracking_engine.sdc
-SHIFT_SDC := constraints/shift/tracking_engine.sdc
-SDC_FILES := $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 
 include tools/tools.mk
 
@@ -34,7 +31,8 @@ $(MACRO_DIR)/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib 
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_SDC := $(FUNC_SDC)
+SYNTH_SDC := constraints/func/tracking_engine.sdc
+SDC_FILES := $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
