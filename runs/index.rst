@@ -58,3 +58,11 @@ area without the SRAM macros.
      - not run
      - not run
      - 1.82
+   * - :doc:`early_constraints` HEADS = 10
+     - early sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.67
