@@ -28,10 +28,15 @@
   "bench": {
     "top": "tracking_engine_tb",
     "files": ["model/tracking_model_pkg.sv", "tb/tracking_engine_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=tables", "+test=banks",
+                 "+test=reset_core", "+test=reset_apb",
+                 "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=overrun", "+test=stall", "+test=servo", "+test=saturation",
+                 "+test=config_guard"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tracking_model_pkg.sv",

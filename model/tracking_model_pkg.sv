@@ -7,13 +7,19 @@ package tracking_model_pkg;
   localparam int RECORD_WORDS = 16;
   localparam int PINV_WORDS = 20;
 
-  // table read, two multiply stages, accumulate, shift and offset, record write
-  localparam int PIPELINE_FILL = 6;
+  // busy period steps after the sweep end, besides the round trips and multiplies
+  localparam int REQUEST_DELAY = 5;
+  localparam int INJECT_CYCLES = 2;
+  localparam int MAC_LATENCY = 8;
+  localparam int RESULT_WRITE = 2;
+  localparam int STREAM_WAIT = 4;
+  localparam int STREAM_READ = 7;
 
   // a sweep this short always meets the previous update request, because a
-  // service sends at least 43 requests on the chain, one a cycle
-  localparam int HOLD_CERTAIN_CYCLES = 40;
+  // service sends at least 22 requests on the chain after a round trip
+  localparam int HOLD_CERTAIN_CYCLES = 24;
   localparam int SERVICE_LIMIT_CYCLES = 1024;
+  localparam int UPDATE_MARGIN = 64;
 
   typedef enum int {STOPPED, RUNNING, HELD} head_state_t;
 
@@ -95,13 +101,23 @@ package tracking_model_pkg;
     return sat32((total >>> 16) + signed32(table_words[16 + r]));
   endfunction
 
-  // service time of a busy period that all heads share
+  // busy period of a sweep end that all heads share, every line visited
   function automatic int ring_round_trip(int heads);
-    return heads - 1 + NODE_DELAY + 2;
+    return heads - 1 + NODE_DELAY;
   endfunction
 
   function automatic int service_cycles(int heads);
-    return MULTIPLIES_PER_HEAD * heads + ring_round_trip(heads) + PIPELINE_FILL;
+    return REQUEST_DELAY + INJECT_CYCLES + 2 * ring_round_trip(heads) + MULTIPLIES_PER_HEAD * heads +
+           MAC_LATENCY + RESULT_WRITE + STREAM_WAIT;
+  endfunction
+
+  function automatic int last_beat_cycles(int heads);
+    return service_cycles(heads) + STREAM_READ;
+  endfunction
+
+  // sweeps longer than this never meet their previous update
+  function automatic int update_bound(int heads);
+    return service_cycles(heads) + UPDATE_MARGIN;
   endfunction
 
   // one head
@@ -286,9 +302,14 @@ package tracking_model_pkg;
   typedef struct {
     int head;
     int sweep;
+    longint cycle;
+    bit snapshot_bank;
+    word_t deviation [LINES];
     word_t words [RECORD_WORDS];
     bit has_alternative;
     word_t alternative [RECORD_WORDS];
+    longint sent_cycle;
+    bit sent_alternative;
   } record_t;
 
   function automatic logic [127:0] record_beat(word_t words[RECORD_WORDS]);
@@ -350,7 +371,7 @@ package tracking_model_pkg;
     endfunction
 
     // servo, solve and record of one head
-    function void service(int h);
+    function void service(int h, longint cycle);
       head_model m;
       record_t record;
       word_t deviation [LINES];
@@ -367,6 +388,11 @@ package tracking_model_pkg;
       end
       record.head = h;
       record.sweep = m.sweep_count;
+      record.cycle = cycle;
+      record.snapshot_bank = snapshot_bank;
+      record.deviation = deviation;
+      record.sent_cycle = -1;
+      record.sent_alternative = 0;
       record.words[0] = m.sweep_count;
       for (int j = 0; j < LINES; j++) record.words[5 + j] = m.next[j];
       record.words[13] = {24'h0, m.visited_bits(finished)};
@@ -402,14 +428,14 @@ package tracking_model_pkg;
       m = head[h];
       length = cycle - m.boundary_cycle;
       held = m.request_up && length < HOLD_CERTAIN_CYCLES;
-      if (m.request_up && !held && length <= SERVICE_LIMIT_CYCLES) begin
+      if (m.request_up && !held && length <= update_bound(heads)) begin
         $error("model: head %0d sweep of %0d cycles may or may not meet its update", h, length);
       end
       if (held) m.overrun = 1;
       m.take_boundary();
       m.request_up = 1;
       m.boundary_cycle = cycle;
-      service(h);
+      service(h, cycle);
       if (m.stop_requested) begin
         m.state = STOPPED;
         m.stop_requested = 0;
@@ -435,6 +461,19 @@ package tracking_model_pkg;
         end
       end
       if (exchange_snapshots) snapshot_bank = !snapshot_bank;
+    endfunction
+
+    // records of a busy period in which a bank change was commanded may use either bank
+    function void allow_either_bank(longint since);
+      for (int h = 0; h < heads; h++) begin
+        for (int i = 0; i < records[h].size(); i++) begin
+          if (records[h][i].cycle >= since && !records[h][i].has_alternative) begin
+            records[h][i].has_alternative = 1;
+            records[h][i].alternative = records[h][i].words;
+            solve_head(h, !pinv_bank, records[h][i].deviation, records[h][i].alternative);
+          end
+        end
+      end
     endfunction
 
     // a pending change has acted once the shared unit is idle again
