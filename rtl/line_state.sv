@@ -1,0 +1,172 @@
+module line_state
+  import tracking_pkg::LINES;
+  import tracking_pkg::NOMINAL_WORD;
+  import tracking_pkg::WORKING_WORD;
+  import tracking_pkg::NEXT_WORD;
+  import tracking_pkg::INTEGRATOR_WORD;
+  import tracking_pkg::SUM0_WORD;
+  import tracking_pkg::SUM1_WORD;
+  import tracking_pkg::FINISHED_SLOPE_WORD;
+(
+  input  logic                   clk,
+  input  logic                   core_reset_n,
+  input  logic                   scan_en,
+  input  logic                   dwell_valid,
+  input  logic [2:0]             dwell_line,
+  input  logic                   dwell_bank,
+  input  logic                   dwell_first,
+  input  logic                   dwell_overflow,
+  input  logic [3:0][31:0]       dwell_sum,
+  input  logic                   start,
+  input  logic                   swap,
+  input  logic                   write_enable,
+  input  logic [2:0]             write_line,
+  input  logic [3:0]             write_word,
+  input  logic [31:0]            write_data,
+  input  logic [2:0]             read_line,
+  input  logic [3:0]             read_word,
+  output logic [31:0]            read_data,
+  input  logic [LINES-1:0]       overflow_clear,
+  output logic [LINES-1:0][31:0] working,
+  output logic                   current_bank,
+  output logic [LINES-1:0]       visited_current,
+  output logic [LINES-1:0]       visited_finished,
+  output logic [LINES-1:0]       overflow
+);
+
+  logic [LINES-1:0][31:0]         nominal;
+  logic [LINES-1:0][31:0]         next;
+  logic [LINES-1:0][31:0]         integrator;
+  logic [LINES-1:0][1:0]          visited;
+  logic [LINES-1:0][1:0][3:0][31:0] sums;
+  logic [3:0][31:0]               previous;
+  logic [3:0][31:0]               updated;
+  logic [3:0]                     saturated;
+  logic                           write_nominal;
+  logic                           write_next;
+  logic                           write_integrator;
+
+  // the first dwell of a line in a sweep loads its sums
+  assign previous = sums[dwell_line][dwell_bank];
+
+  for (genvar k = 0; k < 4; k++) begin : adder
+    logic [31:0] sum;
+
+    assign sum = previous[k] + dwell_sum[k];
+    assign saturated[k] = ~dwell_first & (previous[k][31] == dwell_sum[k][31]) & (sum[31] != dwell_sum[k][31]);
+
+    always_comb begin
+      if (dwell_first) begin
+        updated[k] = dwell_sum[k];
+      end else if (saturated[k]) begin
+        updated[k] = {dwell_sum[k][31], {31{~dwell_sum[k][31]}}};
+      end else begin
+        updated[k] = sum;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LINES; l++) begin : line_sums
+    for (genvar b = 0; b < 2; b++) begin : bank_sums
+      logic enable;
+      logic gated_clk;
+      logic [3:0][31:0] value;
+
+      assign enable = dwell_valid & (dwell_line == 3'(l)) & (dwell_bank == 1'(b));
+
+      clock_gate sum_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= updated;
+      end
+
+      assign sums[l][b] = value;
+    end
+  end
+
+  // bank and visited bits
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      current_bank <= 1'b0;
+    end else if (swap) begin
+      current_bank <= ~current_bank;
+    end
+  end
+
+  for (genvar l = 0; l < LINES; l++) begin : line_flags
+    for (genvar b = 0; b < 2; b++) begin : bank_flags
+      logic clear;
+
+      assign clear = (start & (current_bank == 1'(b))) | (swap & (current_bank != 1'(b)));
+
+      always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+          visited[l][b] <= 1'b0;
+        end else if (dwell_valid && dwell_line == 3'(l) && dwell_bank == 1'(b)) begin
+          visited[l][b] <= 1'b1;
+        end else if (clear) begin
+          visited[l][b] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        overflow[l] <= 1'b0;
+      end else if (dwell_valid && dwell_line == 3'(l) && (dwell_overflow || (|saturated))) begin
+        overflow[l] <= 1'b1;
+      end else if (overflow_clear[l]) begin
+        overflow[l] <= 1'b0;
+      end
+    end
+
+    assign visited_current[l] = visited[l][current_bank];
+    assign visited_finished[l] = visited[l][~current_bank];
+  end
+
+  // centers and integrators keep their value through a reset
+  assign write_nominal = write_enable & (write_word == NOMINAL_WORD);
+  assign write_next = write_enable & (write_word == NEXT_WORD);
+  assign write_integrator = write_enable & (write_word == INTEGRATOR_WORD);
+
+  for (genvar l = 0; l < LINES; l++) begin : centers
+    always_ff @(posedge clk) begin
+      if (write_nominal && write_line == 3'(l)) begin
+        nominal[l] <= write_data;
+      end
+      if (write_next && write_line == 3'(l)) begin
+        next[l] <= write_data;
+      end
+      if (write_integrator && write_line == 3'(l)) begin
+        integrator[l] <= write_data;
+      end
+      if (start || swap) begin
+        working[l] <= next[l];
+      end
+    end
+  end
+
+  // chain read
+  always_comb begin
+    case (read_word)
+      NOMINAL_WORD: read_data = nominal[read_line];
+      WORKING_WORD: read_data = working[read_line];
+      NEXT_WORD: read_data = next[read_line];
+      INTEGRATOR_WORD: read_data = integrator[read_line];
+      FINISHED_SLOPE_WORD: read_data = sums[read_line][~current_bank][0];
+      default: read_data = '0;
+    endcase
+    if (read_word[3:2] == SUM0_WORD[3:2]) begin
+      read_data = sums[read_line][0][read_word[1:0]];
+    end
+    if (read_word[3:2] == SUM1_WORD[3:2]) begin
+      read_data = sums[read_line][1][read_word[1:0]];
+    end
+  end
+
+endmodule
