@@ -1,5 +1,5 @@
 TOP := tracking_engine
-HEADS ?= 10
+HEADS ?= 6
 THREADS ?= 4
 
 PDK_ROOT ?= /opt/pdk

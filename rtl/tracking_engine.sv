@@ -3,7 +3,7 @@
 module tracking_engine
   import tracking_pkg::*;
 #(
-  parameter int HEADS = 10
+  parameter int HEADS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

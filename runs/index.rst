@@ -66,3 +66,19 @@ area without the SRAM macros.
      - not run
      - not run
      - 1.67
+   * - :doc:`synthesis_heads` second trial, HEADS = 6 (chosen)
+     - synthesis
+     - +1.31 at 85% aim
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.08
+   * - :doc:`synthesis_heads` second trial, HEADS = 7
+     - synthesis
+     - +1.29 at 85% aim
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.24

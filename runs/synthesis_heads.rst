@@ -58,11 +58,40 @@ specification estimated. The shared units cost about 9,200 cells.
 Head count
 ==========
 
-HEADS = 7 comes nearest the planned 90,000 cells (96,128, or 6,128 over). HEADS = 6 gives 83,428 (6,572 under),
-and the planned HEADS = 10 gives 133,848, which is 49% over the plan but within the locked limit of 180,000.
-The margin between 6 and 7 is small, so the choice should be confirmed on the RTL as it is committed. Changing
-``HEADS`` also changes the macro count, the outline and the floorplan slots, which must follow together with the
-default of the RTL top.
+The first trial put HEADS = 7 nearest (96,128 cells), with HEADS = 6 almost as near (83,428), on head RTL
+that was not yet committed. The choice was therefore repeated on the committed RTL.
+
+Second trial
+------------
+
+The second trial synthesized the committed RTL (the head at commit 48444f2) with the synthesis script aiming at
+85% of the period (``aim 0.85``), which the script has kept since, because at a full aim synthesis spends all the
+slack on area and placement finds none. Everything else was as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 20
+
+   * - HEADS
+     - cells
+     - registers
+     - area with macros (mm2)
+     - estimated spare (ns)
+   * - 6
+     - 88,695
+     - 28,498
+     - 3.549
+     - 1.31
+   * - 7
+     - 102,685
+     - 32,592
+     - 3.996
+     - 1.29
+
+A head costs 13,990 cells and 4,094 registers here. HEADS = 6 comes nearest the planned 90,000 cells (1,305 under),
+against 12,685 over at HEADS = 7, so ``HEADS`` is 6. That gives 10 macros (six weight RAMs and the four table banks),
+2.47 mm2 of macros beside about 1.08 mm2 of cells, and the outline and floorplan are derived for it. The planned
+HEADS = 10 would have about 145,000 cells at this aim, 61% over the plan.
 
 Timing after synthesis
 ======================
