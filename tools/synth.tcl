@@ -19,6 +19,9 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# aim at 85% of the period, because synthesis otherwise spends every spare picosecond on area and placement finds none
+set_layout_estimate -figures {aim 0.85}
+
 # an instantiated clock gate that is held open would be removed without this
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 if {[llength $clock_gates]} {
