@@ -52,7 +52,7 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. The f
    * - R8
      - The 530-cycle service figure assumed a multiplier that never waits. Serving the heads one after the other pays the ring round trip and the pipeline drain for each head, 902 to 1,012 cycles at eleven heads, and the overrun rule rested on the low figure.
      - serious
-     - The next head's reads are issued during the current head's service, so the round trip is paid once in a busy period. The busy period is derived as 588 cycles at ``HEADS`` = 11.
+     - The next head's reads are issued during the current head's service, so the round trip is paid once in a busy period. A simulation of the shared units gave the last beat 648 cycles after the update request at ``HEADS`` = 11.
      - bench run workload (``FIGURE solve_cycles``)
    * - R9
      - With count 255 and weight -128 on all 64 offsets, the 32-bit line sums wrap on dwells of 1,029 bins, and the slope sum changes sign, so the servo steers away from the line.

@@ -100,7 +100,7 @@ Every output named below as a strobe or valid is low while its domain is in rese
      - out
      - 32 x HEADS
      - clk
-     - synthesizer tuning word, held between strobes
+     - synthesizer tuning word, held between strobes, zero after reset
    * - ``raw_in_valid``
      - in
      - 1
@@ -197,9 +197,10 @@ It raises its update request once the last dwell's sums and visited bit are in t
 The update request stays up until the shared unit has written the line's new ``NEXT`` and ``INTEGRATOR`` words of every line and then ``UPDATE_DONE``.
 If a sweep ends while the head's previous update request is still up, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. The hop latency of that hop is then longer than 4 cycles.
 
-Starting a head (its ``RUN`` bit rises while the head is stopped) copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
+A rising ``RUN`` bit arms a start, which is taken once the head is stopped and not pending. Starting a head copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
 Clearing a head's ``RUN`` bit lets the head finish its sweep. At that sweep's boundary the head swaps banks and raises its update request as usual, then stops instead of sending a tuning word.
-A head whose ``LINE_ENABLE`` is zero does not start, and a head that is pending starts only once its update request has fallen.
+If ``LINE_ENABLE`` is zero when the start would be taken, the start is dropped and ``RUN`` must rise again. A ``RUN`` bit set again before the stopping boundary lets the head go on as if it had never been cleared, because the bit is sampled at the boundary.
+A head accepts bins from the cycle of its first tuning word after a start or after an overrun hold ends. Bins before that are ignored and counted.
 A reset of the ``clk`` domain during a service leaves ``NEXT`` and ``INTEGRATOR`` updated for the lines already written and unchanged for the rest, and the partly written record is not pending.
 A head counts as running from its start until it stops, and as pending while its update request is up.
 
@@ -328,7 +329,7 @@ Head region
    * - ``0xA14``
      - ``HEAD_FLAGS``
      - rw1c
-     - ``[7:0]`` sum overflow a line, ``[8]`` overrun; a 1 written clears the flag
+     - ``[7:0]`` sum overflow a line, ``[8]`` overrun; a 1 written clears the flag, and a flag set in the same cycle stays set
    * - ``0xA18``
      - ``SWEEP_COUNT``
      - ro
@@ -346,7 +347,7 @@ Head region
      - none
      - written by the shared unit alone; an APB access gets an error
 
-Access H is refused with an error while the head is running or pending. Unused bits read as zero and are not written. Other offsets are not mapped.
+A host write to a register marked H is refused with an error while the head is running or pending. Reads are always allowed. Unused bits read as zero and are not written. Other offsets are not mapped.
 A register's reset value is zero, but for ``NOMINAL``, ``WORKING``, ``NEXT``, ``INTEGRATOR`` and the sums, which keep their value through a reset and are undefined after power-up. The weights, pseudo-inverse and snapshot memories keep their contents through a reset too.
 
 Engine registers

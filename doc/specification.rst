@@ -5,7 +5,7 @@ Tracking engine specification
 The tracking engine keeps ``HEADS`` diamond NV magnetometer heads (10 in this release) locked to their ODMR lines and turns the tracked line positions into the field and temperature at each head.
 Every head hops its microwave synthesizer over eight lines at up to 64 offsets a line, correlates the photon counts that come back against four line-shape weights of each offset, and keeps the sums and servo state of every line.
 When a head finishes a sweep, a shared unit closes the PI loop of each of its lines and maps the eight line deviations through the head's pseudo-inverse to Bx, By, Bz and T, which are stored in a snapshot memory and sent on an AXI4-Stream port.
-The block is one flat level, ``tracking_engine``, on sky130hd at 104 MHz, with ``HEADS`` + 4 SRAM macros (14 at ``HEADS`` = 10), and it also carries the chip's 136-bit raw-capture stream across its outline in two register stages.
+The block is one flat level, ``tracking_engine``, on sky130hd at 104 MHz, with ``HEADS`` + 4 SRAM macros (10 at the chosen ``HEADS`` = 6), and it also carries the chip's 136-bit raw-capture stream across its outline in two register stages.
 Ports, registers and the behaviour seen at the ports are specified in "Tracking engine interface" and are not repeated here.
 
 The block is implemented flat. A hardened head would block met1 to met4 over its area, and because met5 is kept for the chip's power mesh, every north-south wire and the pass-through would then need a channel between partitions that the 7 mm2 outline cannot hold.
@@ -115,10 +115,10 @@ A bin at the ports in cycle t moves through the head as below. Each row gives th
      - ``bin_valid``, ``bin_last``, ``bin_count``
    * - bin input register
      - t + 1
-     - the bin, its last flag and the bank and first-dwell flag of its line, in the head's band
+     - the bin and its last flag, in the head's band
    * - multiply stage 1
      - t + 2
-     - partial products of the four 8 x 8 multiplies
+     - partial products of the four 8 x 8 multiplies, with the bin's bank and first-dwell flag attached
    * - multiply stage 2
      - t + 3
      - four products of the unsigned count and a signed weight
@@ -132,15 +132,16 @@ A bin at the ports in cycle t moves through the head as below. Each row gives th
 For dwells that follow each other without a gap, the line-sum adder takes the finished dwell's total from the accumulators in cycle t + 4, and the next dwell's first product loads the accumulators at the end of that cycle. The clear therefore costs no cycle.
 This accumulate-or-load and the line-sum add are the paths of the head that must close in one cycle while bins arrive every cycle.
 
-The bank and the first-dwell flag travel with the bin because the last dwell of a sweep reaches the line sums three cycles after the boundary has swapped the banks.
+The bank and the first-dwell flag are attached one cycle after the input register, once the sequencer has moved on for a bin that follows ``bin_last``, and travel with the bin because the last dwell of a sweep reaches the line sums three cycles after the boundary has swapped the banks.
+The first-dwell flag is set for offset index 0. A line's visited bit cannot serve, because earlier dwells of the same line may still be in the pipeline when it is read.
 The update request is raised in the cycle after the last dwell's sums and visited bit have been written, so the shared unit never reads a finished bank that is still being written.
 
 Weight prefetch
 ---------------
 
-At the start of each dwell the sequencer gives the line and offset of the next hop, including the first hop of the next sweep.
-The weight RAM wrapper reads the word at address {line, offset} into a holding register in any cycle of the dwell, and the word moves into the multipliers' clock-gated weight register with the first bin of the next dwell.
-Because a dwell holds at least two bins, the prefetch takes one of at least two cycles and a host access waits at most one cycle.
+The prefetch runs two hops ahead. When the last bin of dwell n is in the input register, the sequencer issues the read of hop n + 2, the hop after the one now starting, including the first hops of the next sweep. A start issues its first two reads two cycles apart.
+The word waits in a holding register and moves into the multipliers' clock-gated weight register with the first bin of its dwell.
+Because a dwell holds at least two bins, prefetches are at least two cycles apart, and a chain access to the weight RAM waits at most one cycle. This holds while chain accesses to one head's weight RAM are also at least two cycles apart, which one APB access at a time ensures.
 
 Hop latency
 -----------
@@ -218,66 +219,25 @@ With every line visited, one head's service needs the following.
 The multiplier is the limiting resource at 48 cycles a head. The chain carries 43 requests in that time and leaves 5 slots a head for host accesses.
 To keep the multiplier busy, each line read of the next head must be issued at least one ring round trip before the multiply that uses it, and its status reads one round trip before its line reads.
 Two round trips (32 cycles at ``HEADS`` = 11) are as long as the 32 multiplies of a solve, so the next head's status reads are issued during the current head's servo and its line reads during the solve.
-The record is written from a buffer, so that a wait for the snapshot bank does not stop the multiplier.
 
 Busy period
 -----------
 
-The worst case is a sweep end shared by all heads with every line visited. The busy period then runs as below, where the ring round trip is ``HEADS`` - 1 + ``NODE_DELAY`` cycles.
-The multiply-accumulate latency is not yet fixed by the RTL and is budgeted at 8 cycles.
+The worst case is a sweep end shared by all heads with every line visited.
+The multiplier is not kept busy in every cycle, and a head costs about 63 cycles rather than 48, for three reasons:
+the write-backs of ``INTEGRATOR`` and ``NEXT`` take the chain in every cycle of the servo and cannot wait,
+the next head's line reads go out only once the servo has used that line's buffer, so the last line's reply arrives late and the next servo waits,
+and each solve starts with four cycles of pseudo-inverse reads.
+The record is not written from a buffer. The solve waits instead while the stream reads the same head's previous record, at most 4 cycles.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - step
-     - HEADS = 10
-     - HEADS = 11
-   * - ``bin_last`` at the ports to the update request
-     - 5
-     - 5
-   * - first status read injected
-     - 1
-     - 1
-   * - status reads of the first head return
-     - 15
-     - 16
-   * - first line reads injected, after the visited bits are known
-     - 1
-     - 1
-   * - first line reads return
-     - 15
-     - 16
-   * - multiplies, 48 a head
-     - 480
-     - 528
-   * - multiply-accumulate latency
-     - 8
-     - 8
-   * - offset, saturation and the last result word written
-     - 2
-     - 2
-   * - wait while the stream reads the last head's previous record
-     - 4
-     - 4
-   * - last record complete in the snapshot bank
-     - 531
-     - 581
-   * - record read by the stream, ``res_tvalid`` raised
-     - 7
-     - 7
-   * - last beat on the stream
-     - 538
-     - 588
-
-The first head of a busy period pays two round trips because its line reads depend on the visited bits in its ``HEAD_STATUS``. Every later head's reads are hidden under the previous head's service.
-Both totals stay below the 1,024 cycles allowed, with 436 cycles left at ``HEADS`` = 11. The reference model computes the exact figure and the workload run measures it.
+Counted from the update request, which follows ``bin_last`` at the ports by 5 cycles, a simulation of the shared units with a simplified head (not part of the committed bench) gave the last record written after 576 cycles at ``HEADS`` = 10 and 639 at ``HEADS`` = 11, and the last beat on the stream after 585 and 648.
+Both stay below the 1,024 cycles allowed. At the chosen ``HEADS`` = 6 the workload run of the bench measures the figure (``FIGURE solve_cycles``), and the README gives its value.
 
 Overrun
 -------
 
 A head is held for an overrun when its sweep ends while its previous update request is still up (see "Tracking engine interface, section Sweep boundary").
-Counted from the ``bin_last`` that ends a sweep, every head's update is complete within the busy period above, 531 cycles at ``HEADS`` = 10 and 581 at ``HEADS`` = 11, provided that no head is served twice in that time.
+Counted from the ``bin_last`` that ends a sweep, every head's update is complete within the busy period above, about 580 cycles at ``HEADS`` = 10 and 645 at ``HEADS`` = 11, provided that no head is served twice in that time.
 No head can overrun while every running head's sweeps last at least that long. If one head's sweeps are shorter, that head can be served twice in one busy period, and any head can then overrun.
 A sweep of n hops with dwells of at least b bins lasts at least n x b cycles.
 When every running head sweeps all 8 lines at 64 offsets, each sweep lasts at least 1,024 cycles and no head can overrun. A sweep of one line at 64 offsets with dwells of 8 bins (512 cycles) can overrun.
@@ -588,84 +548,33 @@ The SRAMs' met4 supply bars run along their short edges. Because every macro kee
 Signals stay on met1 to met4.
 
 Static IR drop is at most 3% on each rail at ss_100C_1v60, which is 48 mV on 1.60 V, with each SRAM taken at 5 mW, or 3.13 mA.
-At ``HEADS`` = 10 the 14 macros draw 43.8 mA. The cells' current comes from the activity of the workload run.
+At ``HEADS`` = 6 the 10 macros draw 31.3 mA. The cells' current comes from the activity of the workload run.
 
 Scan and test
 =============
 
 Every flop except the synchronizers' first stages is a muxed-D scan flop, swapped in after the floorplan and stitched by location after global placement.
 There are 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk`` (``scan_in[16]``), and no chain crosses a domain.
-At ``HEADS`` = 10 the ``clk`` chains hold about 2,500 flops each, so one load takes about 100 us at 25 MHz.
+At ``HEADS`` = 6 the ``clk`` chains hold about 1,780 flops each, so one load takes about 71 us at 25 MHz.
 Clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed by the reset port when ``test_mode`` is set.
 Clock gates are placed in ``line_state`` (one per line and bank), in the correlator's weight registers and in the shared unit.
 
 Floorplan
 =========
 
-The floorplan is given in "Tracking engine floorplan". In short, the outline is a rectangle of about 2:1 with its long edges north and south.
-The macros stand in three rows with two bands of logic between them, and pin strips along the north and south edges.
-Each head's logic is placed in the band beside its weight RAM, its bins reach the band through the gaps of the south row, and its tuning words reach the north pin strip through the gaps of the north row.
-The pass-through runs along the north band, and the heads follow each other in ring order.
-
-The first outline is 3,560 x 1,780 um (6.34 mm2), from the estimated cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - item, ``HEADS`` = 10
-     - area
-   * - 10 weight RAMs of 683.10 x 416.54 um
-     - 2.845 mm2
-   * - 4 table banks of 479.78 x 397.50 um
-     - 0.763 mm2
-   * - macro halos
-     - 0.15 mm2
-   * - area left for cells
-     - 2.58 mm2
-   * - standard cells with scan flops, estimated
-     - 1.4 mm2
-   * - utilization
-     - 54%
-
-Utilization is standard-cell area over core area less macros and their halos. The target is 55% at the start of placement, and each head region has its own density budget as well as the global figure.
-If no arrangement keeps every head region routable at 55%, the outline that routes and the utilization that it gives are recorded here against the target.
+The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of about 2:1 with its long edges north and south, and it is derived from the cell area of the first synthesis at 55% starting utilization.
+Utilization is standard-cell area over core area less macros and their halos, and each head region has its own density budget as well as the global figure.
+Each head's logic is placed beside its weight RAM, its bins enter from the south edge and its tuning words leave at the north edge, the pass-through crosses from west to east, and the heads follow each other in ring order.
 
 Sizing
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - estimate
-     - flops
-     - cells
-     - macros
-   * - one head
-     - 3,700
-     - 7,800
-     - 1
-   * - shared unit, bridge, stream and pass-through
-     - 2,800
-     - 12,000
-     - 4
-   * - ``HEADS`` = 6
-     - 25,000
-     - 58,800
-     - 10
-   * - ``HEADS`` = 10
-     - 39,800
-     - 90,000
-     - 14
-   * - ``HEADS`` = 11
-     - 43,500
-     - 97,800
-     - 15
-
+The plan estimated a head at 3,700 flops and 7,800 cells, and the shared unit, bridge, stream and pass-through at 2,800 flops and 12,000 cells, which gave about 90,000 cells at ``HEADS`` = 10.
 Line state holds 3,088 of a head's flops. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 flops in all.
-Flops of 20 to 26 um2 dominate the area, which is why the cells come to about 1.4 mm2 rather than the 1.0 mm2 first estimated.
-``HEADS`` may be set from 6 to 11. It is chosen from the cell count and area of the first synthesis, and the outline is derived again from the same result.
+
+The first synthesis of the whole RTL gave a head of about 4,090 flops and 14,000 cells, mostly because of the chain's read select over the 128 line-state words, the load enables of the center words and the 16-way select of the sums at a dwell end.
+``HEADS`` may be set from 6 to 11 and is set to the count that comes nearest 90,000 cells. Six heads give 88,695 cells and seven give 102,685 (see the run record "Trial synthesis and the head count"), so ``HEADS`` is 6, with ten macros: six weight RAMs and the four table banks.
+The outline is derived from the same synthesis in "Tracking engine floorplan".
 
 Screened grade
 ==============
@@ -687,10 +596,10 @@ The screened navigation grade is an ECO on the routed A0 database, with its own 
      - 0.9 ns
    * - hold buffers
      -
-     - under 2% of cell area, about 28,000 um2
+     - under 2% of cell area, about 24,000 um2 at ``HEADS`` = 6
    * - instances added or resized
      -
-     - at most 3%, about 2,700 at ``HEADS`` = 10
+     - at most 3% of the placed instances
 
 The ECO uses legalizing moves only and keeps setup met. Macros, pins, clock tree and scan order stay frozen, and the result is proved equivalent to the frozen netlist.
 
