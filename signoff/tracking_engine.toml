@@ -60,3 +60,44 @@ output_ns = [0.0, 16.0]
 [[timing.macro_pin]]
 name = ["head[*].unit.weights.macro/addr0[*]", "head[*].unit.weights.macro/wmask0[*]", "head[*].unit.weights.macro/addr1[*]", "pinv_table[*].bank.memory/addr0[*]", "pinv_table[*].bank.memory/wmask0[*]", "pinv_table[*].bank.memory/addr1[*]", "snapshot_table[*].bank.memory/addr0[*]", "snapshot_table[*].bank.memory/wmask0[*]", "snapshot_table[*].bank.memory/addr1[*]"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130hd cell meets"
+
+# clock-domain crossings, all in the APB bridge and the reset distribution
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["core_reset_synchronizer.sync_stage1*"]
+modes = ["func"]
+reason = "the core reset is sampled by two flops so that it asserts and releases on clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion and synchronous release of the port valid bits and of the APB half of the bridge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset ports bypass their synchronizers so that the chains shift from a known state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request_level*", "bridge.acknowledge_level*"]
+reason = "four-phase request and acknowledge levels of the APB bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_reset_synchronizer.sync_stage2*", "core_reset_synchronizer.sync_stage2*"]
+reason = "each domain sees the other domain's reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.held_address*", "bridge.held_write_data*", "bridge.held_write*", "bridge.response_data*", "bridge.response_error*"]
+reason = "address, write data and response are held while the request or acknowledge level is up, and are taken only after that level has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
