@@ -1,6 +1,6 @@
 module reset_xcheck_tb;
 
-  localparam int HEADS = 10;
+  localparam int HEADS = 6;
   localparam real CLK_PERIOD_NS = 9.615;
   localparam real PCLK_PERIOD_NS = 40.0;
   localparam real RESET_NS = 160.0;

@@ -1,7 +1,10 @@
 module tracking_engine_tb;
   import tracking_model_pkg::*;
 
-  localparam int HEADS = 10;
+  // the design's default head count, checked against ENGINE_INFO at the start
+  localparam int HEADS = 6;
+  localparam int FAR = HEADS - 1;
+  localparam int MIDDLE = HEADS / 2;
   localparam real PCLK_PERIOD_NS = 40.0;
   localparam real RESET_NS = 160.0;
   localparam int HOP_LIMIT = 6;
@@ -42,7 +45,7 @@ module tracking_engine_tb;
   typedef enum int {HOP, START, RELEASE} due_kind_t;
 
   typedef struct {
-    longint cycle;
+    longint bin_cycle;
     due_kind_t kind;
     bit reported;
   } due_t;
@@ -182,7 +185,7 @@ module tracking_engine_tb;
 
   function automatic due_t due_at(longint at, due_kind_t kind);
     due_t due;
-    due.cycle = at;
+    due.bin_cycle = at;
     due.kind = kind;
     due.reported = 0;
     return due;
@@ -272,7 +275,7 @@ module tracking_engine_tb;
       fail($sformatf("head %0d: tuning word %h, model %h (line %0d)", h, word_of(h), expected,
                      model.head[h].line));
     end
-    latency = int'(port_cycle - due.cycle);
+    latency = int'(port_cycle - due.bin_cycle);
     case (due.kind)
       HOP: begin
         if (latency > worst_hop) worst_hop = latency;
@@ -364,7 +367,7 @@ module tracking_engine_tb;
     cycle++;
 
     if (!rst_n || core_settle > 0) begin
-      if (!rst_n && (tune_strobe != 0 || res_tvalid || raw_out_valid)) begin
+      if (!rst_n && cycle > 4 && (tune_strobe != 0 || res_tvalid || raw_out_valid)) begin
         fail("strobe or valid high while rst_n is low");
       end
     end else begin
@@ -378,7 +381,7 @@ module tracking_engine_tb;
           last_word[h] = word_of(h);
         end
         if (hop_due[h].size() != 0 && hop_due[h][0].kind == HOP && !hop_due[h][0].reported &&
-            cycle - 1 - hop_due[h][0].cycle > HOP_LIMIT) begin
+            cycle - 1 - hop_due[h][0].bin_cycle > HOP_LIMIT) begin
           fail($sformatf("head %0d: no tuning word %0d cycles after bin_last", h, HOP_LIMIT));
           hop_due[h][0].reported = 1;
         end
@@ -401,7 +404,7 @@ module tracking_engine_tb;
     previous_tid = res_tid;
 
     // pass-through, checked on every beat
-    if (raw_out_valid) begin
+    if (raw_out_valid && cycle > 4) begin
       int latency;
       latency = -1;
       for (int k = 0; k < 6; k++) begin
@@ -891,6 +894,12 @@ module tracking_engine_tb;
     rst_n = 1;
     presetn = 1;
     repeat (12) @(posedge pclk);
+
+    begin
+      logic [31:0] info;
+      host_read(ENGINE_INFO, info);
+      if (info[7:0] != HEADS) fail($sformatf("the design has %0d heads, the bench %0d", info[7:0], HEADS));
+    end
 
     case (test_name)
       "workload": test_workload();

@@ -229,10 +229,10 @@
   // weight writes against prefetches, reads during services, table loads
   task automatic test_tables();
     logic [HEADS-1:0] heads;
-    int list [] = '{0, 5, 9};
+    int list [] = '{0, MIDDLE, FAR};
     logic [31:0] data;
     watchdog_us = 1500.0;
-    heads = mask_of('{0, 1, 2, 5, 8, 9});
+    heads = mask_of('{0, 1, MIDDLE, FAR - 1, FAR});
     set_gains(16'h1000, 16'h0400);
     setup_heads(heads, 8'hFF, 3, 36);
     start_heads(heads);
@@ -267,12 +267,12 @@
       wait_sweeps(0, model.head[0].sweep_count + 1);
       for (int n = 0; n < 6; n++) begin
         host_check(weight_address(0, n, 2), model.head[0].weights[OFFSETS * n + 2], "head 0 weight");
-        host_check(weight_address(9, n, 1), model.head[9].weights[OFFSETS * n + 1], "head 9 weight");
-        host_check(line_address(9, n, NOMINAL), model.head[9].nominal[n], "head 9 NOMINAL");
+        host_check(weight_address(FAR, n, 1), model.head[FAR].weights[OFFSETS * n + 1], "far head weight");
+        host_check(line_address(FAR, n, NOMINAL), model.head[FAR].nominal[n], "far head NOMINAL");
         host_check(line_address(1, n, NOMINAL), model.head[1].nominal[n], "head 1 NOMINAL");
-        host_check(line_address(8, 7 - n, WORKING), model.head[8].working[7 - n], "head 8 WORKING");
-        host_check(weight_address(5, 7 - n, 3), model.head[5].weights[OFFSETS * (7 - n) + 3],
-                   "head 5 weight");
+        host_check(line_address(FAR - 1, 7 - n, WORKING), model.head[FAR - 1].working[7 - n], "WORKING");
+        host_check(weight_address(MIDDLE, 7 - n, 3), model.head[MIDDLE].weights[OFFSETS * (7 - n) + 3],
+                   "middle head weight");
       end
     end
 
@@ -290,7 +290,7 @@
     finish_heads(heads);
     check_heads(heads, 0);
     check_lines(0);
-    check_lines(9);
+    check_lines(FAR);
     check_stream_counts();
   endtask
 
@@ -302,7 +302,7 @@
     int first_new;
     bit bank;
     watchdog_us = 1500.0;
-    heads = mask_of('{0, 3, 6, 9});
+    heads = mask_of('{0, 1, FAR - 1, FAR});
     set_gains(16'h0800, 16'h0200);
     setup_heads(heads, 8'hFF, 3, 60);
     for (int h = 0; h < HEADS; h++) begin
@@ -323,7 +323,7 @@
     host_write(COMMAND, 32'h1);
     model.command(1, 0, 1);
     model.allow_either_bank(sweep_end_cycle[0]);
-    host_write_refused(pinv_address(!model.pinv_bank, 20 * 3 + 1), $urandom(),
+    host_write_refused(pinv_address(!model.pinv_bank, PINV_WORDS + 1), $urandom(),
                        "bank named by a pending change");
     host_read(ENGINE_STATUS, data);
     if (data[3] && data[2] != model.pinv_bank) fail($sformatf("ENGINE_STATUS %h while a change is pending", data));
@@ -348,13 +348,13 @@
     set_run(0);
     wait_stopped(heads);
     wait_cycles(service_cycles(4) - 80);
-    host_write_refused(pinv_address(model.pinv_bank, 20 * 9 + 2), $urandom(), "bank in use");
-    host_write(pinv_address(!model.pinv_bank, 20 * 9 + 2), $urandom());
+    host_write_refused(pinv_address(model.pinv_bank, PINV_WORDS * FAR + 2), $urandom(), "bank in use");
+    host_write(pinv_address(!model.pinv_bank, PINV_WORDS * FAR + 2), $urandom());
     wait_idle();
     drain_stream();
     check_lines(0);
-    check_lines(9);
-    host_write(pinv_address(model.pinv_bank, 20 * 9 + 5), $urandom());
+    check_lines(FAR);
+    host_write(pinv_address(model.pinv_bank, PINV_WORDS * FAR + 5), $urandom());
 
     // snapshot exchange while records are pending and the sink is stalled
     sink_ready_permille = 0;
@@ -366,7 +366,7 @@
     model.command(0, 1, 0);
     host_check(ENGINE_STATUS, model.engine_status(0), "ENGINE_STATUS after an exchange");
     check_snapshot(bank, 0, 6);
-    check_snapshot(bank, 9, 6);
+    check_snapshot(bank, FAR, 6);
     sink_ready_permille = 1000;
     wait_cycles(40);
     sink_ready_permille = 0;
@@ -382,7 +382,7 @@
     host_write(COMMAND, 32'h2);
     model.command(0, 1, 0);
     sink_ready_permille = 1000;
-    check_snapshot(bank, 3, RECORD_WORDS);
+    check_snapshot(bank, 1, RECORD_WORDS);
     finish_heads(heads);
     check_heads(heads, 1);
     check_stream_counts();
@@ -398,40 +398,40 @@
       hold_bins[h] = 4;
       if (heads[h]) dwell[h] = short_dwell;
     end
-    first = model.head[9].sweep_count;
+    first = model.head[FAR].sweep_count;
     start_heads(heads);
     started = cycle;
 
     // the hold shows in HEAD_STATUS only while the bench sees no release word
     held_seen = 0;
-    while (model.head[9].sweep_count < first + 7) begin
+    while (model.head[FAR].sweep_count < first + 7) begin
       longint read_start;
       bit overlap;
       if (cycle > started + 8000) begin
         logic [31:0] pending;
         host_read(HEAD_PENDING, pending);
-        fail($sformatf("head 9 held at sweep %0d for %0d cycles of %0d-bin sweeps, HEAD_PENDING %h, head 0 at sweep %0d",
-                       model.head[9].sweep_count, cycle - started, short_dwell, pending, model.head[0].sweep_count));
+        fail($sformatf("head %0d held at sweep %0d for %0d cycles of %0d-bin sweeps, HEAD_PENDING %h, head 0 at sweep %0d",
+                       FAR, model.head[FAR].sweep_count, cycle - started, short_dwell, pending, model.head[0].sweep_count));
         return;
       end
       read_start = cycle;
-      host_read(head_address(9, HEAD_STATUS), status);
+      host_read(head_address(FAR, HEAD_STATUS), status);
       if (status[3]) begin
         held_seen++;
-        overlap = model.head[9].state == HELD;
-        for (int i = 0; i < hold_start[9].size(); i++) begin
-          if (hold_start[9][i] <= cycle && (i >= hold_end[9].size() || hold_end[9][i] >= read_start)) overlap = 1;
+        overlap = model.head[FAR].state == HELD;
+        for (int i = 0; i < hold_start[FAR].size(); i++) begin
+          if (hold_start[FAR][i] <= cycle && (i >= hold_end[FAR].size() || hold_end[FAR][i] >= read_start)) overlap = 1;
         end
         if (!overlap) fail("HEAD_STATUS shows a hold after its tuning word was sent");
         if (!status[1]) fail($sformatf("HEAD_STATUS %h: held without an update request", status));
       end
     end
     if (held_seen == 0) fail($sformatf("no HEAD_STATUS read saw the hold of %0d-bin sweeps", short_dwell));
-    host_check(head_address(9, HEAD_FLAGS), model.head[9].head_flags(), "HEAD_FLAGS while overrunning");
+    host_check(head_address(FAR, HEAD_FLAGS), model.head[FAR].head_flags(), "HEAD_FLAGS while overrunning");
 
     // long sweeps resume without holds
     for (int h = 0; h < HEADS; h++) dwell[h] = 700;
-    wait_sweeps(9, model.head[9].sweep_count + 2);
+    wait_sweeps(FAR, model.head[FAR].sweep_count + 2);
     finish_heads(heads);
     check_heads(heads, 1);
   endtask
@@ -440,20 +440,20 @@
   task automatic test_overrun();
     logic [HEADS-1:0] heads;
     watchdog_us = 800.0;
-    heads = mask_of('{0, 4, 9});
+    heads = mask_of('{0, MIDDLE, FAR});
     set_gains(16'h2000, 16'h0800);
     setup_heads(heads, 8'h20, 0, 8);
 
     // one head overrunning
-    overrun_phase(mask_of('{9}), 8);
-    host_write(head_address(9, HEAD_FLAGS), 32'h0000_00FF);
-    host_check(head_address(9, HEAD_FLAGS), model.head[9].head_flags(), "HEAD_FLAGS after clearing others");
-    host_write(head_address(9, HEAD_FLAGS), 32'h0000_0100);
-    host_check(head_address(9, HEAD_FLAGS), model.head[9].head_flags(), "HEAD_FLAGS after clearing overrun");
+    overrun_phase(mask_of('{FAR}), 8);
+    host_write(head_address(FAR, HEAD_FLAGS), 32'h0000_00FF);
+    host_check(head_address(FAR, HEAD_FLAGS), model.head[FAR].head_flags(), "HEAD_FLAGS after clearing others");
+    host_write(head_address(FAR, HEAD_FLAGS), 32'h0000_0100);
+    host_check(head_address(FAR, HEAD_FLAGS), model.head[FAR].head_flags(), "HEAD_FLAGS after clearing overrun");
     check_stream_counts();
 
     // dwells of the minimum length end the next sweep before its update request can rise
-    overrun_phase(mask_of('{9}), 2);
+    overrun_phase(mask_of('{FAR}), 2);
     check_stream_counts();
 
     // three heads overrunning, the lowest number served first
@@ -469,7 +469,7 @@
     int iterations;
     int step;
     watchdog_us = 4000.0;
-    heads = mask_of('{0, 9});
+    heads = mask_of('{0, FAR});
     if (!$value$plusargs("stall_step=%d", step)) step = 1;
     set_gains(16'h0900, 16'h0300);
     setup_heads(heads, 8'hFF, 3, 36);
@@ -477,7 +477,7 @@
     wait_sweeps(0, 1);
     wait_cycles(SERVICE_LIMIT_CYCLES);
     first_sent[0] = int'(model.records[0][0].sent_cycle - sweep_end_cycle[0]);
-    first_sent[1] = int'(model.records[9][0].sent_cycle - sweep_end_cycle[9]);
+    first_sent[1] = int'(model.records[FAR][0].sent_cycle - sweep_end_cycle[FAR]);
     $display("first beats %0d and %0d cycles after the sweep end", first_sent[0], first_sent[1]);
     for (int k = 0; k < 2; k++) begin
       for (int r = first_sent[k] - 30; r <= first_sent[k] + 1; r += step) begin
@@ -600,7 +600,7 @@
     watchdog_us = 1000.0;
     heads = mask_of('{3});
     set_gains(16'h0400, 16'h0100);
-    setup_heads(mask_of('{3, 7}), 8'hFF, 3, 36);
+    setup_heads(mask_of('{3, FAR}), 8'hFF, 3, 36);
     start_heads(heads);
 
     wait_cycles(100);
@@ -610,8 +610,8 @@
     host_write_refused(line_address(3, 2, INTEGRATOR), 32'h0000_0011, "head running");
     host_write_refused(SERVO_KP, 32'h0000_0011, "engine running");
     host_write_refused(SERVO_KI, 32'h0000_0011, "engine running");
-    host_write(head_address(7, OFFSET_STEP), 32'h0000_0123);
-    host_write(line_address(7, 2, NEXT), model.head[7].nominal[2] + 32'h40);
+    host_write(head_address(FAR, OFFSET_STEP), 32'h0000_0123);
+    host_write(line_address(FAR, 2, NEXT), model.head[FAR].nominal[2] + 32'h40);
     host_check(head_address(3, LINE_ENABLE), model.head[3].line_enable, "LINE_ENABLE after refused write");
     host_check(head_address(3, OFFSET_LAST), model.head[3].offset_last, "OFFSET_LAST after refused write");
     host_check(head_address(3, OFFSET_START), model.head[3].offset_start, "OFFSET_START after refused write");
@@ -676,9 +676,9 @@
     watchdog_us = 2500.0;
     word = OFFSETS * 7 + 61;
     after_word = OFFSETS * 6 + 62;
-    target = weight_address(9, 7, 61);
-    after_target = weight_address(9, 6, 62);
-    setup_heads(mask_of('{9}), 8'h0F, 3, 40);
+    target = weight_address(FAR, 7, 61);
+    after_target = weight_address(FAR, 6, 62);
+    setup_heads(mask_of('{FAR}), 8'h0F, 3, 40);
     host_write(target, $urandom());
     host_write(after_target, $urandom());
     measure_transfer(target, lengths[0], lengths[1]);
@@ -693,10 +693,10 @@
         bit error;
         realtime reset_time;
         realtime end_time;
-        setup_config(9, 8'h0F, 3);
-        start_heads(mask_of('{9}));
+        setup_config(FAR, 8'h0F, 3);
+        start_heads(mask_of('{FAR}));
         wait_cycles($urandom_range(40));
-        old_value = model.head[9].weights[word];
+        old_value = model.head[FAR].weights[word];
         value = $urandom();
         fork
           begin
@@ -722,17 +722,17 @@
           logic [31:0] after_data;
           bit after_done;
           bit after_error;
-          after_old = model.head[9].weights[after_word];
+          after_old = model.head[FAR].weights[after_word];
           after_new = $urandom();
           apb_transfer(1, after_target, after_new, 4'hF, after_data, after_error, after_done);
           if (!after_done) fail("first write after rst_n never completed");
           repeat (4) @(posedge pclk);
-          judge_write(after_target, 9, after_word, after_old, after_new, after_done, after_error, 1,
+          judge_write(after_target, FAR, after_word, after_old, after_new, after_done, after_error, 1,
                       "first write after rst_n");
         end
 
         if (kind == 0) begin
-          judge_write(target, 9, word, old_value, value, done, error, 0, $sformatf("write cut at step %0d", step));
+          judge_write(target, FAR, word, old_value, value, done, error, 0, $sformatf("write cut at step %0d", step));
         end else if (done && !error && data != old_value) begin
           fail($sformatf("read cut at step %0d: OKAY with %h, word holds %h", step, data, old_value));
         end
@@ -740,21 +740,21 @@
           fail($sformatf("access cut at step %0d completed OKAY while the core was in reset", step));
         end
         if (step % 8 == 0) begin
-          host_check(head_address(9, IGNORED_BINS), 0, "IGNORED_BINS after bins during reset");
-          host_check(head_address(9, BIN_COUNT), 0, "BIN_COUNT after reset");
+          host_check(head_address(FAR, IGNORED_BINS), 0, "IGNORED_BINS after bins during reset");
+          host_check(head_address(FAR, BIN_COUNT), 0, "BIN_COUNT after reset");
           host_check(RUN, 0, "RUN after reset");
         end
       end
     end
 
     // normal operation afterwards
-    setup_config(9, 8'h0F, 3);
-    dwell[9] = 72;
+    setup_config(FAR, 8'h0F, 3);
+    dwell[FAR] = 72;
     sink_ready_permille = 1000;
-    start_heads(mask_of('{9}));
-    wait_sweeps(9, 2);
-    finish_heads(mask_of('{9}));
-    check_heads(mask_of('{9}), 1);
+    start_heads(mask_of('{FAR}));
+    wait_sweeps(FAR, 2);
+    finish_heads(mask_of('{FAR}));
+    check_heads(mask_of('{FAR}), 1);
     check_stream_counts();
   endtask
 
@@ -765,9 +765,9 @@
     int word;
     int lengths [2];
     watchdog_us = 2500.0;
-    heads = mask_of('{0, 1, 8, 9});
+    heads = mask_of('{0, 1, FAR - 1, FAR});
     word = OFFSETS * 7 + 50;
-    target = weight_address(9, 7, 50);
+    target = weight_address(FAR, 7, 50);
     set_gains(16'h0700, 16'h0100);
     setup_heads(heads, 8'hFF, 3, 36);
     host_write(target, $urandom());
@@ -789,7 +789,7 @@
           seen = sweep_end_cycle[0];
           while (sweep_end_cycle[0] == seen) @(posedge clk);
         end
-        old_value = model.head[9].weights[word];
+        old_value = model.head[FAR].weights[word];
         value = $urandom();
         fork
           apb_transfer(kind == 0, target, value, 4'hF, data, error, done);
@@ -811,7 +811,7 @@
         host_check(weight_address(0, own, 1), model.head[0].weights[OFFSETS * own + 1],
                    $sformatf("first read after presetn at step %0d", step));
         if (kind == 0) begin
-          judge_write(target, 9, word, old_value, value, done, error, 0,
+          judge_write(target, FAR, word, old_value, value, done, error, 0,
                       $sformatf("write cut by presetn at step %0d", step));
         end
       end
@@ -831,8 +831,8 @@
     int staggers [3] = '{0, 9, -9};
     watchdog_us = 2500.0;
     word = OFFSETS * 7 + 33;
-    target = weight_address(9, 7, 33);
-    setup_heads(mask_of('{9}), 8'h0F, 3, 40);
+    target = weight_address(FAR, 7, 33);
+    setup_heads(mask_of('{FAR}), 8'h0F, 3, 40);
     host_write(target, $urandom());
     measure_transfer(target, lengths[0], lengths[1]);
     sink_ready_permille = 700;
@@ -846,10 +846,10 @@
           bit done;
           bit error;
           realtime reset_time;
-          setup_config(9, 8'h0F, 3);
-          start_heads(mask_of('{9}));
+          setup_config(FAR, 8'h0F, 3);
+          start_heads(mask_of('{FAR}));
           wait_cycles($urandom_range(30));
-          old_value = model.head[9].weights[word];
+          old_value = model.head[FAR].weights[word];
           value = $urandom();
           fork
             apb_transfer(kind == 0, target, value, 4'hF, data, error, done);
@@ -877,7 +877,7 @@
           join
           repeat (4) @(posedge pclk);
           if (kind == 0) begin
-            judge_write(target, 9, word, old_value, value, done, error, 0,
+            judge_write(target, FAR, word, old_value, value, done, error, 0,
                         $sformatf("write cut by both resets at step %0d, stagger %0d", step, staggers[s]));
           end else if (done && !error && data != old_value) begin
             fail($sformatf("read cut at step %0d: OKAY with %h, word holds %h", step, data, old_value));
@@ -887,12 +887,12 @@
     end
 
     // normal operation afterwards
-    setup_config(9, 8'h0F, 3);
-    dwell[9] = 72;
+    setup_config(FAR, 8'h0F, 3);
+    dwell[FAR] = 72;
     sink_ready_permille = 1000;
-    start_heads(mask_of('{9}));
-    wait_sweeps(9, 2);
-    finish_heads(mask_of('{9}));
-    check_heads(mask_of('{9}), 1);
+    start_heads(mask_of('{FAR}));
+    wait_sweeps(FAR, 2);
+    finish_heads(mask_of('{FAR}));
+    check_heads(mask_of('{FAR}), 1);
     check_stream_counts();
   endtask
