@@ -35,3 +35,24 @@ define check_tools
 	sta -version
 	signoff help > /dev/null
 endef
+
+LAYPNR ?= laypnr
+LAYOUT_THREADS := 8
+LAYOUT_TOOL := $(shell $(LAYPNR) --version)
+
+layout_environment = BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) MACRO_LIB_DIR=$(MACRO_DIR) HEADS=$(HEADS) \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+
+# one layout stage, $(1), from flow/$(1).tcl; log in the stage folder
+define run_layout_stage
+	mkdir -p $(BUILD)/$(1)
+	$(layout_environment) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+# a check script, $(1), on the layout $(2); log in $(3)
+define run_layout_check
+	$(layout_environment) LAYOUT=$(2) UTILIZATION_REPORT=$(BUILD)/utilization.log \
+		$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(3).part 2>&1 || { tail -40 $(3).part; exit 1; }
+	mv $(3).part $(3)
+endef
