@@ -17,14 +17,19 @@ RTL_FILES := $(shell python3 scripts/design_files.py files)
 
 include tools/tools.mk
 
-.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views FORCE
-all: synth eqcheck check-macro-inputs
+.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views floorplan place utilization check-floorplan early FORCE
+all: synth eqcheck check-macro-inputs place check-floorplan
 
 tools-check:
 	$(check_tools)
 
-# macro views for the flow
-macro-views: $(MACRO_LIBS)
+# macro views for the flow and for sign-off
+MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro).lef)
+
+macro-views: $(MACRO_LIBS) $(MACRO_LEFS)
+
+$(MACRO_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/sram_lef.sh
+	sh scripts/sram_lef.sh $< $@
 
 $(MACRO_DIR)/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.sh
 	sh scripts/sram_liberty.sh $< $@
@@ -75,5 +80,55 @@ $(MACRO_CHECK_LOG): $(MACRO_CHECK_LOG:.log=.sha256)
 		sta -no_init -no_splash -exit scripts/check_macro_inputs.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
 	tail -1 $@
+
+# layout stages, each rerun when the content of its inputs changes
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl flow/regions.tcl
+LAYOUT_STAGES := floorplan macros pins pdn scan_insert place
+stage_db = $(BUILD)/$(1)/$(TOP).odb
+stage_def = $(BUILD)/$(1)/$(TOP).def
+
+floorplan: $(call stage_db,pdn)
+place: $(call stage_db,place)
+
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(SDC_FILES) $(MACRO_LIBS) flow/floorplan.tcl $(FLOW_SETTINGS) \
+		tools/tools.mk -- HEADS=$(HEADS) "$(LAYOUT_TOOL)"
+
+$(BUILD)/macros/inputs.sha256: $(call stage_db,floorplan) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,floorplan) flow/macros.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/pins/inputs.sha256: $(call stage_db,macros) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,macros) flow/pins.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/pdn/inputs.sha256: $(call stage_db,pins) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,pins) flow/pdn.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/scan_insert/inputs.sha256: $(call stage_db,pdn) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,pdn) flow/scan_insert.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/place/inputs.sha256: $(call stage_db,scan_insert) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,scan_insert) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_db,$(stage)): $(BUILD)/$(stage)/inputs.sha256 ; $$(call run_layout_stage,$(stage))))
+
+# utilization at placement start, global and by head region
+UTILIZATION_REPORT := $(BUILD)/utilization.log
+
+utilization: $(UTILIZATION_REPORT)
+	@tail -n 1 $<
+
+$(UTILIZATION_REPORT): $(call stage_db,scan_insert) scripts/utilization.tcl $(FLOW_SETTINGS)
+	$(call run_layout_check,scripts/utilization.tcl,$(call stage_def,scan_insert),$@)
+
+# placed design against the floorplan, pin, macro, layer and scan rules
+check-floorplan: $(call stage_db,place) $(UTILIZATION_REPORT)
+	$(call run_layout_check,scripts/check_floorplan.tcl,$(call stage_def,place),$(BUILD)/check_floorplan.log)
+	@tail -n 1 $(BUILD)/check_floorplan.log
+
+# early sign-off on the placed design
+EARLY_DIR := build/signoff/early
+
+early: $(call stage_db,place) $(MACRO_LEFS)
+	signoff run signoff/$(TOP).toml --early $(call stage_def,place) --out $(EARLY_DIR)
 
 FORCE:

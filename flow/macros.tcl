@@ -8,6 +8,7 @@ set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -30,46 +31,9 @@ proc on_site {x} {
   return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
 }
 
-# rows of macros
-set south_weight_top [top_at_or_above [expr {$core_bottom + $weight_height}]]
-set south_table_top [top_at_or_above [expr {$core_bottom + $table_height}]]
-set north_top [top_at_or_below [expr {$core_top - $north_strip}]]
-set north_weight_bottom [expr {$north_top - $weight_height}]
-set middle_center [expr {($south_weight_top + $north_weight_bottom) / 2.0}]
-set middle_weight_top [top_at_or_below [expr {$middle_center + $weight_height / 2.0}]]
-set middle_table_top [top_at_or_below [expr {$middle_weight_top - $weight_height + $table_height}]]
-
-set row_width [expr {4 * $weight_width + $table_width}]
-set row_gap [expr {($core_right - $core_left - $west_strip - $row_width) / 4.0}]
-set slot_x {}
-set x [expr {$core_left + $west_strip}]
-foreach slot {0 1 T 2 3} width [list $weight_width $weight_width $table_width $weight_width $weight_width] {
-  dict set slot_x $slot [on_site $x]
-  set x [expr {$x + $width + $row_gap}]
-}
-
-# slot name -> x, bottom, orientation
-set slots {}
-foreach index {0 1 2 3} {
-  dict set slots S$index [list [dict get $slot_x $index] [expr {$south_weight_top - $weight_height}] MX]
-  dict set slots N$index [list [dict get $slot_x $index] $north_weight_bottom R0]
-}
-dict set slots T3 [list [dict get $slot_x T] [expr {$south_table_top - $table_height}] MX]
-dict set slots T2 [list [dict get $slot_x T] [expr {$north_top - $table_height}] R0]
-set middle_weight_bottom [expr {$middle_weight_top - $weight_height}]
-set middle_table_bottom [expr {$middle_table_top - $table_height}]
-set west_x [on_site [expr {$core_left + $west_strip}]]
-set east_x [expr {$core_left + floor(($core_right - $weight_width - $core_left) / $site_width) * $site_width}]
-dict set slots MW [list $west_x $middle_weight_bottom [dict get $middle_orient MW]]
-dict set slots ME [list $east_x $middle_weight_bottom [dict get $middle_orient ME]]
-dict set slots T0 [list [on_site [expr {$west_x + $weight_width + $middle_channel}]] $middle_table_bottom R0]
-dict set slots T1 [list [on_site [expr {$east_x - $middle_channel - $table_width}]] $middle_table_bottom R0]
-
-# weight RAMs by head, in ring order
-if {[llength $head_slots] != $heads} {
-  error "the floorplan has [llength $head_slots] head slots for $heads heads"
-}
-set placed 0
+# macros by head and by table role
+set weights {}
+set tables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -77,49 +41,131 @@ foreach inst [$block getInsts] {
     if {![regexp $head_pattern $name -> head]} {
       error "weight RAM $name names no head"
     }
-    set slot [lindex $head_slots $head]
+    dict set weights $head $inst
   } elseif {$master eq $table_macro} {
-    set slot ""
-    foreach {role pattern table_slot} $table_roles {
+    set role ""
+    foreach {table_role pattern} $table_roles {
       if {[regexp -nocase $pattern $name]} {
-        set slot $table_slot
+        set role $table_role
       }
     }
-    if {$slot eq ""} {
-      error "table RAM $name has no role"
+    if {$role eq "" || [dict exists $tables $role]} {
+      error "table RAM $name has no role of its own"
     }
-  } else {
-    continue
+    dict set tables $role $inst
   }
-  lassign [dict get $slots $slot] x y orient
+}
+set heads [dict size $weights]
+if {[info exists ::env(HEADS)] && $::env(HEADS) != $heads} {
+  error "the netlist has $heads weight RAMs, HEADS is $::env(HEADS)"
+}
+if {[dict size $tables] != [llength $table_roles] / 2} {
+  error "found [dict size $tables] table RAMs"
+}
+set north_count [expr {($heads + 1) / 2}]
+set south_count [expr {$heads - $north_count}]
+set north_column [expr {$core_width / $north_count}]
+set south_column [expr {$core_width / $south_count}]
+if {$north_column < $weight_width + 2 * $macro_halo + $bank_gap} {
+  error "$north_count weight RAMs do not fit in a row of $core_width um"
+}
+
+# middle row: table banks with the shared unit between the pseudo-inverse banks, pins towards the taller north band
+set middle_width 0.0
+set previous ""
+foreach item $middle_order {
+  if {$item eq "shared"} {
+    set middle_width [expr {$middle_width + $shared_channel}]
+  } else {
+    if {$previous ni {"" shared}} {
+      set middle_width [expr {$middle_width + $bank_gap}]
+    }
+    set middle_width [expr {$middle_width + $table_width}]
+  }
+  set previous $item
+}
+set middle_start [expr {$core_left + ($core_width - $middle_width) / 2.0}]
+
+# The middle row sits where the north and south head columns get the same free area, so
+# the head regions of both rows have one density budget.
+set occupied [expr {($weight_width + 2 * $macro_halo) * ($weight_height + $macro_halo)}]
+set balance [expr {($north_column * ($core_top - $table_height - $macro_halo) + $south_column * ($core_bottom + $macro_halo)) / ($north_column + $south_column)}]
+set middle_top [top_at_or_below [expr {$balance + $table_height}]]
+set middle_bottom [expr {$middle_top - $table_height}]
+puts [format "middle row bottom %.2f um, head column free area north %.0f um2, south %.0f um2" $middle_bottom \
+  [expr {$north_column * ($core_top - $middle_top - $macro_halo) - $occupied}] \
+  [expr {$south_column * ($middle_bottom - $macro_halo - $core_bottom) - $occupied}]]
+
+# ring order: west along the north row from the shared unit, east along the south row, back west in the north
+set shared_center [expr {$middle_start + $table_width + $shared_channel / 2.0}]
+set first 0
+for {set column 0} {$column < $north_count} {incr column} {
+  if {$core_left + ($column + 0.5) * $north_column < $shared_center} {
+    set first $column
+  }
+}
+set ring {}
+for {set column $first} {$column >= 0} {incr column -1} {
+  lappend ring [list north $column]
+}
+for {set column 0} {$column < $south_count} {incr column} {
+  lappend ring [list south $column]
+}
+for {set column [expr {$north_count - 1}]} {$column > $first} {incr column -1} {
+  lappend ring [list north $column]
+}
+
+proc place_macro {inst x y orient label} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
-  puts [format "macro %-4s %-9s (%8.2f %8.2f) %s" $slot $orient $x $y $name]
-  incr placed
+  puts [format "macro %-12s %-3s (%8.2f %8.2f) %s" $label $orient $x $y [$inst getName]]
 }
-if {$placed != $heads + 4} {
-  error "placed $placed macros, expected [expr {$heads + 4}]"
+
+# Each weight RAM stands at the east end of its column, with port 0's pins (bottom edge and the
+# lower left edge, mirrored in the south row) towards its head's logic in the band and the west gap.
+set north_bottom [expr {[top_at_or_below $core_top] - $weight_height}]
+set south_bottom [expr {[top_at_or_above [expr {$core_bottom + $weight_height}]] - $weight_height}]
+for {set head 0} {$head < $heads} {incr head} {
+  if {![dict exists $weights $head]} {
+    error "no weight RAM for head $head"
+  }
+  lassign [lindex $ring $head] row column
+  if {$row eq "north"} {
+    set x [on_site [expr {$core_left + ($column + 1) * $north_column - $bank_gap / 2.0 - $weight_width}]]
+    place_macro [dict get $weights $head] $x $north_bottom R0 "head $head N$column"
+  } else {
+    set x [on_site [expr {$core_left + ($column + 1) * $south_column - $bank_gap / 2.0 - $weight_width}]]
+    place_macro [dict get $weights $head] $x $south_bottom MX "head $head S$column"
+  }
+}
+
+set x $middle_start
+set previous ""
+set narrow_gaps {}
+foreach item $middle_order {
+  if {$item eq "shared"} {
+    set x [expr {$x + $shared_channel}]
+  } else {
+    if {$previous ni {"" shared}} {
+      lappend narrow_gaps [list $x [expr {$x + $bank_gap}]]
+      set x [expr {$x + $bank_gap}]
+    }
+    place_macro [dict get $tables $item] [on_site $x] $middle_bottom MX $item
+    set x [expr {$x + $table_width}]
+  }
+  set previous $item
 }
 
 # rows, halos and taps
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# keep the row gaps free for bins and tuning words
-foreach row {S N} table_slot {T3 T2} {
-  set edges {}
-  foreach slot [list ${row}0 ${row}1 $table_slot ${row}2 ${row}3] width [list $weight_width $weight_width $table_width $weight_width $weight_width] {
-    lassign [dict get $slots $slot] x y
-    lappend edges [list $x [expr {$x + $width}]]
-  }
-  lassign [dict get $slots ${row}0] x row_bottom
-  set row_top [expr {$row_bottom + $weight_height}]
-  for {set i 0} {$i < 4} {incr i} {
-    set gap_left [expr {[lindex $edges $i 1] + $macro_halo}]
-    set gap_right [expr {[lindex $edges [expr {$i + 1}] 0] - $macro_halo}]
-    set blockage [odb::dbBlockage_create $block [dbu $gap_left] [dbu $row_bottom] [dbu $gap_right] [dbu $row_top]]
-    $blockage setSoft
-  }
+# narrow gaps between banks stay free for the routes that cross the middle row
+foreach gap $narrow_gaps {
+  lassign $gap left right
+  set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $macro_halo}]] [dbu $middle_bottom] \
+    [dbu [expr {$right - $macro_halo}]] [dbu $middle_top]]
+  $blockage setSoft
 }
 
 save_stage macros

@@ -2,56 +2,37 @@ source flow/settings.tcl
 source flow/common.tcl
 load_stage macros
 
+source flow/regions.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_top [microns [$die yMax]]
 set die_right [microns [$die xMax]]
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_center_x [expr {[microns [expr {[$core xMin] + [$core xMax]}]] / 2.0}]
-set third [expr {[microns [expr {[$core yMax] - [$core yMin]}]] / 3.0}]
-set core_bottom [microns [$core yMin]]
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [macro_rows] weights middle
+lassign $middle middle_left middle_bottom middle_right middle_top
 
-# macros by row
-set rows {south {} middle {} north {}}
-set head_macro {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set left [microns [$box xMin]]
-  set right [microns [$box xMax]]
-  set center_y [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2.0 - $core_bottom}]
-  set row [lindex {south middle north} [expr {min(2, int($center_y / $third))}]]
-  dict lappend rows $row [list $left $right]
-  if {[[$inst getMaster] getName] eq $weight_macro && [regexp $head_pattern [$inst getName] -> head]} {
-    dict set head_macro $head [list $row $left $right [microns [$box yMin]] [microns [$box yMax]]]
-  }
-}
-
-# gap mouths of a row, the west strip first
+# gap mouths of a row, the core edges included
 proc gap_centers {row} {
-  global rows core_left
-  set edges [lsort -real -index 0 [dict get $rows $row]]
+  global weights core_left core_right
+  set edges {}
+  dict for {head info} $weights {
+    if {[lindex $info 0] eq $row} {
+      lappend edges [list [lindex $info 1] [lindex $info 3]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
   set centers [list [expr {($core_left + [lindex $edges 0 0]) / 2.0}]]
   for {set i 1} {$i < [llength $edges]} {incr i} {
     lappend centers [expr {([lindex $edges [expr {$i - 1}] 1] + [lindex $edges $i 0]) / 2.0}]
   }
+  lappend centers [expr {([lindex $edges end 1] + $core_right) / 2.0}]
   return $centers
 }
 
-# a head's logic lies under its macro, or beside it in the channel for the middle row
 proc head_center_x {head} {
-  global head_macro middle_channel core_center_x
-  lassign [dict get $head_macro $head] row left right
-  if {$row ne "middle"} {
-    return [expr {($left + $right) / 2.0}]
-  }
-  if {($left + $right) / 2.0 < $core_center_x} {
-    return [expr {$right + $middle_channel / 2.0}]
-  }
-  return [expr {$left - $middle_channel / 2.0}]
+  global weights
+  lassign [dict get $weights $head] row left bottom right
+  return [expr {($left + $right) / 2.0}]
 }
 
 proc nearest {value candidates} {
@@ -107,7 +88,7 @@ proc snap {value offset pitch} {
 foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin_valid bin_last bin_count}} {
   set centers [gap_centers $row]
   set groups {}
-  for {set head 0} {$head < $heads} {incr head} {
+  for {set head 0} {$head < [dict size $weights]} {incr head} {
     set names {}
     foreach port $ports {
       if {$port in {tune_word}} {
@@ -142,31 +123,32 @@ foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin
   }
 }
 
-# bands between the rows
-proc row_span {row} {
-  global head_macro
-  set bottom 1e9
-  set top -1e9
-  dict for {head info} $head_macro {
-    if {[lindex $info 0] eq $row} {
-      set bottom [expr {min($bottom, [lindex $info 3])}]
-      set top [expr {max($top, [lindex $info 4])}]
-    }
+# groups stacked down an edge from the top of the middle row
+proc stack_groups {edge groups} {
+  global middle_bottom middle_top pin_pitch
+  set pitch [expr {$pin_pitch * 0.74}]
+  set total 0
+  foreach names $groups {
+    incr total [llength $names]
   }
-  return [list $bottom $top]
+  set spare [expr {($middle_top - $middle_bottom) - $total * $pitch}]
+  if {$spare < 0} {
+    error "$total pins do not fit on the $edge edge of the middle row"
+  }
+  set space [expr {$spare / ([llength $groups] + 1)}]
+  set top [expr {$middle_top - $space}]
+  foreach names $groups {
+    set height [expr {[llength $names] * $pitch}]
+    place_group $names $edge [expr {$top - $height / 2.0}]
+    set top [expr {$top - $height - $space}]
+  }
 }
-set south_band [expr {([lindex [row_span south] 1] + [lindex [row_span middle] 0]) / 2.0}]
-set north_band [expr {([lindex [row_span middle] 1] + [lindex [row_span north] 0]) / 2.0}]
-set middle_row [expr {([lindex [row_span middle] 0] + [lindex [row_span middle] 1]) / 2.0}]
 
-# west: apb and clocks by the south band, scan beside the middle row, raw_in by the north band
-place_group [concat clk rst_n pclk presetn [port_bits apb_*]] west $south_band
-place_group [concat scan_en test_mode [port_bits scan_in*] [port_bits scan_out*]] west $middle_row
-place_group [concat raw_in_valid [port_bits raw_in_data*]] west $north_band
-
-# east: result stream by the south band, raw_out by the north band
-place_group [concat [port_bits res_*]] east $south_band
-place_group [concat raw_out_valid [port_bits raw_out_data*]] east $north_band
+# west: raw_in by the west stage, then apb and clocks, then scan; east: raw_out, then the result stream
+stack_groups west [list [concat raw_in_valid [port_bits raw_in_data*]] \
+  [concat clk rst_n pclk presetn [port_bits apb_*]] \
+  [concat scan_en test_mode [port_bits scan_in*] [port_bits scan_out*]]]
+stack_groups east [list [concat raw_out_valid [port_bits raw_out_data*]] [port_bits res_*]]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

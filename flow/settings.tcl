@@ -1,6 +1,5 @@
 # design
 set design tracking_engine
-set heads 10
 set build_dir build/$design
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
@@ -38,28 +37,29 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 
 # floorplan
-set die_width 3560.0
-set die_height 1780.0
+set target_utilization 0.55
+set aspect_ratio 2.0
 set core_margin 10.12
 set row_height 2.72
 set site_width 0.46
 
 # macros
 set macro_halo 5.0
-set west_strip 40.02
-set north_strip 30.0
-set middle_channel 300.0
+set shared_channel 560.0
+set bank_gap 60.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
 set head_pattern {^[a-z_]*heads?\\?[[_]([0-9]+)}
 set table_roles {
-  pinverse_0 {^pinv[^.]*0} T0
-  pinverse_1 {^pinv[^.]*1} T1
-  snapshot_0 {^snapshot[^.]*0} T2
-  snapshot_1 {^snapshot[^.]*1} T3
+  pinverse_0 {^pinv[^.]*0}
+  pinverse_1 {^pinv[^.]*1}
+  snapshot_0 {^snapshot[^.]*0}
+  snapshot_1 {^snapshot[^.]*1}
 }
-set head_slots {S2 S3 ME N3 N2 N1 N0 MW S0 S1}
-set middle_orient {MW MX ME R0}
+set middle_order {pinverse_0 shared pinverse_1 snapshot_0 snapshot_1}
+set passthrough_west {^passthrough\.west_stage}
+set passthrough_east {^passthrough\.east_stage}
+set passthrough_strip 60.0
 
 # pins
 set pin_layer_vertical met2
@@ -97,8 +97,7 @@ set scan_map {
 }
 
 # placement
-set place_density 0.62
-set target_utilization 0.55
+set place_density 0.64
 set max_region_density 0.62
 set routing_layers_signal met1-met4
 set routing_layers_clock met3-met4

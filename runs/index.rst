@@ -82,3 +82,19 @@ area without the SRAM macros.
      - not run
      - not run
      - 1.24
+   * - :doc:`placement_heads7` HEADS = 7, first
+     - placement, global route
+     - +0.83
+     - 0
+     - not run
+     - 61% of gcells
+     - not run
+     - 1.60
+   * - :doc:`placement_heads7` HEADS = 7, second
+     - placement, global route
+     - +1.22
+     - 0
+     - not run
+     - 54% of gcells
+     - not run
+     - 1.60

@@ -38,8 +38,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $macros] != $heads + 4} {
-  fail "[llength $macros] macros"
+set heads 0
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq $weight_macro} {
+    incr heads
+  }
+}
+if {[info exists ::env(HEADS)] && $heads != $::env(HEADS)} {
+  fail "$heads weight RAMs for HEADS = $::env(HEADS)"
+}
+if {[llength $macros] != $heads + [llength $table_roles] / 2} {
+  fail "[llength $macros] macros for $heads heads"
 }
 set halo [expr {round($macro_halo * 1000) - 1}]
 foreach macro $macros {
@@ -154,6 +163,31 @@ proc clock_of {inst} {
   return ""
 }
 
+# buffers, inverters and delay cells: one input A and one output, whatever the cell is called
+proc single_input {master} {
+  global single_input_cache
+  set name [$master getName]
+  if {![info exists single_input_cache($name)]} {
+    set inputs 0
+    set outputs 0
+    set has_a 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+      }
+      if {[$mterm getName] eq "A"} {
+        set has_a 1
+      }
+    }
+    set single_input_cache($name) [expr {$inputs == 1 && $outputs == 1 && $has_a && ![$master isSequential]}]
+  }
+  return $single_input_cache($name)
+}
+
 # the next scan input or scan_out behind a net, through buffers and inverters that repair may have added
 proc next_in_chain {net} {
   set front [list $net]
@@ -171,7 +205,7 @@ proc next_in_chain {net} {
         if {$pin eq "SCD"} {
           return [list $inst ""]
         }
-        if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [single_input [$inst getMaster]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend following [$output getNet]
