@@ -3,13 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/tracking_engine/synth/tracking_engine.v"
+def = "build/tracking_engine/place/tracking_engine.def"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tracking_engine/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tracking_engine/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
@@ -56,6 +59,37 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# scan ports: a quarter of their chain clock in each mode
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["head[*].unit.weights.macro/addr0[*]", "head[*].unit.weights.macro/wmask0[*]", "head[*].unit.weights.macro/addr1[*]", "pinv_table[*].bank.memory/addr0[*]", "pinv_table[*].bank.memory/wmask0[*]", "pinv_table[*].bank.memory/addr1[*]", "snapshot_table[*].bank.memory/addr0[*]", "snapshot_table[*].bank.memory/wmask0[*]", "snapshot_table[*].bank.memory/addr1[*]"]
