@@ -29,3 +29,19 @@ proc microns {value} {
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# The pins of the given ports share the gaps of a row, so a gap is wide enough for its share of
+# them at the pin pitch, and never under bank_gap.
+proc row_gap {prefixes gaps} {
+  global bank_gap pin_pitch macro_halo site_width
+  set pins 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach prefix $prefixes {
+      if {[string match $prefix* [$bterm getName]]} {
+        incr pins
+      }
+    }
+  }
+  set width [expr {max($bank_gap, ceil(double($pins) / $gaps) * $pin_pitch + 2 * $macro_halo)}]
+  return [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+}

@@ -18,11 +18,19 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
 set halo_area 0.0
+set heads 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   if {[$master isBlock]} {
+    if {[$master getName] eq $weight_macro} {
+      incr heads
+      set weight_width $width
+      set weight_height $height
+    } else {
+      set table_width $width
+    }
     set macro_area [expr {$macro_area + $width * $height}]
     set halo_area [expr {$halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height}]
     continue
@@ -43,13 +51,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# core from the utilization target, rows and sites whole
+# The core is at least as wide as the north row, which holds the larger half of the weight RAMs and
+# two table banks with a gap west of each, and tall enough for the two rows and a band between them at the band density.
 set core_area [expr {$cell_area / $target_utilization + $macro_area + $halo_area}]
-set core_width [expr {sqrt($aspect_ratio * $core_area)}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set north_count [expr {($heads + 1) / 2}]
+set row_width [expr {$north_count * $weight_width + 2 * $table_width + ($north_count + 2) * [row_gap tune_ [expr {$north_count + 2}]]}]
+set core_width [expr {ceil(max(sqrt($aspect_ratio * $core_area), $row_width) / $site_width) * $site_width}]
+set band_height [expr {$cell_area / $band_density / ($core_width - 2 * $end_strip)}]
+set core_height [expr {max($core_area / $core_width, $band_height + 2 * ($weight_height + $macro_halo + $macro_grid_pitch))}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "north row %d weight RAMs and 2 table banks, %.2f um; band %.2f um" $north_count $row_width $band_height]
 puts [format "cells %.0f um2, macros %.0f um2, halos %.0f um2" $cell_area $macro_area $halo_area]
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 

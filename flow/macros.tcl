@@ -1,14 +1,10 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/regions.tcl
 load_stage floorplan
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_bottom [microns [$core yMin]]
-set core_right [microns [$core xMax]]
-set core_top [microns [$core yMax]]
-set core_width [expr {$core_right - $core_left}]
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -62,110 +58,180 @@ if {[info exists ::env(HEADS)] && $::env(HEADS) != $heads} {
 if {[dict size $tables] != [llength $table_roles] / 2} {
   error "found [dict size $tables] table RAMs"
 }
-set north_count [expr {($heads + 1) / 2}]
-set south_count [expr {$heads - $north_count}]
-set north_column [expr {$core_width / $north_count}]
-set south_column [expr {$core_width / $south_count}]
-if {$north_column < $weight_width + 2 * $macro_halo + $bank_gap} {
-  error "$north_count weight RAMs do not fit in a row of $core_width um"
-}
+set counts [dict create north [expr {($heads + 1) / 2}] south [expr {$heads / 2}]]
+set gaps [dict create north [row_gap tune_ [expr {[dict get $counts north] + 2}]] \
+  south [row_gap bin_ [expr {[dict get $counts south] + 2}]]]
 
-# middle row: table banks with the shared unit between the pseudo-inverse banks, pins towards the taller north band
-set middle_width 0.0
-set previous ""
-foreach item $middle_order {
-  if {$item eq "shared"} {
-    set middle_width [expr {$middle_width + $shared_channel}]
+# the band between the rows, less the strips at its ends
+set north_top [top_at_or_below $core_top]
+set south_top [top_at_or_above [expr {$core_bottom + $weight_height}]]
+set band_bottom [expr {$south_top + $macro_halo}]
+set band_top [expr {$north_top - $weight_height - $macro_halo}]
+set inner_left [expr {$core_left + $end_strip}]
+set inner_right [expr {$core_right - $end_strip}]
+set inner_width [expr {$inner_right - $inner_left}]
+set band_split [expr {$band_bottom + ($band_top - $band_bottom) * [dict get $counts south] / double($heads)}]
+
+# The cells of no head, the shared unit among them, get a slot across the band at the same density
+# as the heads, so its width is the band's width times their share of the cell area.
+set head_area 0.0
+set total_area 0.0
+set members [head_members]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set total_area [expr {$total_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+dict for {head insts} $members {
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set head_area [expr {$head_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set shared_width [expr {$inner_width * ($total_area - $head_area) / $total_area}]
+puts [format "band %.2f to %.2f um, split at %.2f um, shared slot %.2f um wide (%.1f%% of the cells)" \
+  $band_bottom $band_top $band_split $shared_width [expr {100 * ($total_area - $head_area) / $total_area}]]
+
+# Head slots fill each half of the band, half of them west of the shared slot.
+set slots {}
+set shared_slot {}
+foreach row {north south} {
+  set count [dict get $counts $row]
+  set west [expr {($count + 1) / 2}]
+  set slot_width [expr {($inner_width - $shared_width) / $count}]
+  if {$row eq "north"} {
+    set y1 $band_split
+    set y2 $band_top
   } else {
-    if {$previous ni {"" shared}} {
-      set middle_width [expr {$middle_width + $bank_gap}]
-    }
-    set middle_width [expr {$middle_width + $table_width}]
+    set y1 $band_bottom
+    set y2 $band_split
   }
-  set previous $item
-}
-set middle_start [expr {$core_left + ($core_width - $middle_width) / 2.0}]
-
-# The middle row sits where the north and south head columns get the same free area, so
-# the head regions of both rows have one density budget.
-set occupied [expr {($weight_width + 2 * $macro_halo) * ($weight_height + $macro_halo)}]
-set balance [expr {($north_column * ($core_top - $table_height - $macro_halo) + $south_column * ($core_bottom + $macro_halo)) / ($north_column + $south_column)}]
-set middle_top [top_at_or_below [expr {$balance + $table_height}]]
-set middle_bottom [expr {$middle_top - $table_height}]
-puts [format "middle row bottom %.2f um, head column free area north %.0f um2, south %.0f um2" $middle_bottom \
-  [expr {$north_column * ($core_top - $middle_top - $macro_halo) - $occupied}] \
-  [expr {$south_column * ($middle_bottom - $macro_halo - $core_bottom) - $occupied}]]
-
-# ring order: west along the north row from the shared unit, east along the south row, back west in the north
-set shared_center [expr {$middle_start + $table_width + $shared_channel / 2.0}]
-set first 0
-for {set column 0} {$column < $north_count} {incr column} {
-  if {$core_left + ($column + 0.5) * $north_column < $shared_center} {
-    set first $column
+  for {set index 0} {$index < $count} {incr index} {
+    set x1 [expr {$inner_left + $index * $slot_width + ($index >= $west ? $shared_width : 0)}]
+    dict set slots $row $index [list $x1 $y1 [expr {$x1 + $slot_width}] $y2]
   }
+  set x1 [expr {$inner_left + $west * $slot_width}]
+  dict set shared_slot $row [list $x1 $y1 [expr {$x1 + $shared_width}] $y2]
 }
+
+# ring order: west along the north half from the shared slot, east along the south half, back west in the north
+set north_count [dict get $counts north]
+set north_west [expr {($north_count + 1) / 2}]
 set ring {}
-for {set column $first} {$column >= 0} {incr column -1} {
-  lappend ring [list north $column]
+for {set index [expr {$north_west - 1}]} {$index >= 0} {incr index -1} {
+  lappend ring [list north $index]
 }
-for {set column 0} {$column < $south_count} {incr column} {
-  lappend ring [list south $column]
+for {set index 0} {$index < [dict get $counts south]} {incr index} {
+  lappend ring [list south $index]
 }
-for {set column [expr {$north_count - 1}]} {$column > $first} {incr column -1} {
-  lappend ring [list north $column]
-}
-
-proc place_macro {inst x y orient label} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus FIRM
-  puts [format "macro %-12s %-3s (%8.2f %8.2f) %s" $label $orient $x $y [$inst getName]]
+for {set index [expr {$north_count - 1}]} {$index >= $north_west} {incr index -1} {
+  lappend ring [list north $index]
 }
 
-# Each weight RAM stands at the east end of its column, with port 0's pins (bottom edge and the
-# lower left edge, mirrored in the south row) towards its head's logic in the band and the west gap.
-set north_bottom [expr {[top_at_or_below $core_top] - $weight_height}]
-set south_bottom [expr {[top_at_or_above [expr {$core_bottom + $weight_height}]] - $weight_height}]
+proc make_region {name boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    puts [format "region %-18s (%8.2f %8.2f) (%8.2f %8.2f)" $name $x1 $y1 $x2 $y2]
+  }
+}
+
+# Head regions stay empty. They set the RAM positions and the density budget, and placement is
+# left free, because a region with cells is closed to every other cell.
+set head_of_slot {}
 for {set head 0} {$head < $heads} {incr head} {
   if {![dict exists $weights $head]} {
     error "no weight RAM for head $head"
   }
-  lassign [lindex $ring $head] row column
-  if {$row eq "north"} {
-    set x [on_site [expr {$core_left + ($column + 1) * $north_column - $bank_gap / 2.0 - $weight_width}]]
-    place_macro [dict get $weights $head] $x $north_bottom R0 "head $head N$column"
-  } else {
-    set x [on_site [expr {$core_left + ($column + 1) * $south_column - $bank_gap / 2.0 - $weight_width}]]
-    place_macro [dict get $weights $head] $x $south_bottom MX "head $head S$column"
-  }
+  lassign [lindex $ring $head] row index
+  dict set head_of_slot $row $index $head
+  make_region head_$head [list [dict get $slots $row $index]]
 }
 
-set x $middle_start
-set previous ""
-set narrow_gaps {}
-foreach item $middle_order {
-  if {$item eq "shared"} {
-    set x [expr {$x + $shared_channel}]
-  } else {
-    if {$previous ni {"" shared}} {
-      lappend narrow_gaps [list $x [expr {$x + $bank_gap}]]
-      set x [expr {$x + $bank_gap}]
+# The pass-through stages take the top third of the end strips, beside the raw_in and raw_out pins.
+# The rest of the strips stays outside every region for the bridge, the stream and the port cells,
+# which would otherwise end up in the row gaps.
+set passthrough_bottom [expr {$band_top - ($band_top - $band_bottom) / 3.0}]
+make_region passthrough_west [list [list $core_left $passthrough_bottom $inner_left $band_top]]
+make_region passthrough_east [list [list $inner_right $passthrough_bottom $core_right $band_top]]
+
+# Each row runs west to east: the heads west of the shared slot, the pseudo-inverse bank over the
+# slot, the other heads, and the snapshot bank at the east edge where the result stream leaves.
+# A macro aims at the middle of its slot, and the row is then packed to its gap. Every macro keeps
+# a gap on its west side, where port 0 has its left-edge pins.
+foreach row {north south} pinverse {pinverse_0 pinverse_1} snapshot {snapshot_0 snapshot_1} {
+  set count [dict get $counts $row]
+  set west [expr {($count + 1) / 2}]
+  set items {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index == $west} {
+      lassign [dict get $shared_slot $row] x1 y1 x2
+      lappend items [list [dict get $tables $pinverse] $table_width [expr {($x1 + $x2 - $table_width) / 2.0}] $pinverse]
     }
-    place_macro [dict get $tables $item] [on_site $x] $middle_bottom MX $item
-    set x [expr {$x + $table_width}]
+    set head [dict get $head_of_slot $row $index]
+    lassign [dict get $slots $row $index] x1 y1 x2
+    lappend items [list [dict get $weights $head] $weight_width [expr {($x1 + $x2 - $weight_width) / 2.0}] \
+      "head $head [string toupper [string index $row 0]]$index"]
   }
-  set previous $item
+  lappend items [list [dict get $tables $snapshot] $table_width [expr {$core_right - $table_width}] $snapshot]
+
+  set gap [dict get $gaps $row]
+  set positions {}
+  set limit [expr {$core_left + $gap}]
+  foreach item $items {
+    set x [expr {max([lindex $item 2], $limit)}]
+    lappend positions $x
+    set limit [expr {$x + [lindex $item 1] + $gap}]
+  }
+  set limit $core_right
+  for {set i [expr {[llength $items] - 1}]} {$i >= 0} {incr i -1} {
+    set width [lindex $items $i 1]
+    set x [expr {min([lindex $positions $i], $limit - $width)}]
+    if {$core_right - $x - $width < $gap} {
+      set x [expr {$core_right - $width}]
+    }
+    lset positions $i $x
+    set limit [expr {$x - $gap}]
+  }
+  if {[lindex $positions 0] < $core_left + $gap - 0.001} {
+    error "the $row row needs [format %.2f [expr {$core_left + $gap - [lindex $positions 0]}]] um more core width"
+  }
+
+  set previous_right [expr {$core_left - $macro_halo}]
+  foreach item $items x $positions {
+    lassign $item inst width ideal label
+    set x [on_site $x]
+    set master_height [expr {$width == $weight_width ? $weight_height : $table_height}]
+    if {$row eq "north"} {
+      set y [expr {$north_top - $master_height}]
+      set orient R0
+    } else {
+      set y [expr {[top_at_or_above [expr {$core_bottom + $master_height}]] - $master_height}]
+      set orient MX
+    }
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-12s %-3s (%8.2f %8.2f) %s" $label $orient $x $y [$inst getName]]
+
+    # The gap west of each macro stays free for the routes to its left-edge pins, to the pins on the
+    # die edge and across the row.
+    if {$row eq "north"} {
+      set blockage [odb::dbBlockage_create $block [dbu [expr {$previous_right + $macro_halo}]] \
+        [dbu [expr {$band_top + $macro_halo}]] [dbu [expr {$x - $macro_halo}]] [dbu $core_top]]
+    } else {
+      set blockage [odb::dbBlockage_create $block [dbu [expr {$previous_right + $macro_halo}]] \
+        [dbu $core_bottom] [dbu [expr {$x - $macro_halo}]] [dbu [expr {$band_bottom - $macro_halo}]]]
+    }
+    $blockage setSoft
+    set previous_right [expr {$x + $width}]
+  }
 }
 
 # rows, halos and taps
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# narrow gaps between banks stay free for the routes that cross the middle row
-foreach gap $narrow_gaps {
-  lassign $gap left right
-  set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $macro_halo}]] [dbu $middle_bottom] \
-    [dbu [expr {$right - $macro_halo}]] [dbu $middle_top]]
-  $blockage setSoft
-}
 
 save_stage macros

@@ -8,24 +8,34 @@ set die [$block getDieArea]
 set die_top [microns [$die yMax]]
 set die_right [microns [$die xMax]]
 lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
-lassign [macro_rows] weights middle
-lassign $middle middle_left middle_bottom middle_right middle_top
+lassign [macro_rows] weights band tables
+lassign $band band_left band_bottom band_right band_top
 
-# gap mouths of a row, the core edges included
+# gap mouths of a row, between its macros and at the core edges where a macro stands off them
 proc gap_centers {row} {
-  global weights core_left core_right
+  global weights tables core_left core_right bank_gap
   set edges {}
   dict for {head info} $weights {
     if {[lindex $info 0] eq $row} {
       lappend edges [list [lindex $info 1] [lindex $info 3]]
     }
   }
+  foreach info $tables {
+    if {[lindex $info 1] eq $row} {
+      lappend edges [list [lindex $info 2] [lindex $info 4]]
+    }
+  }
   set edges [lsort -real -index 0 $edges]
-  set centers [list [expr {($core_left + [lindex $edges 0 0]) / 2.0}]]
+  set centers {}
+  if {[lindex $edges 0 0] - $core_left >= $bank_gap} {
+    lappend centers [expr {($core_left + [lindex $edges 0 0]) / 2.0}]
+  }
   for {set i 1} {$i < [llength $edges]} {incr i} {
     lappend centers [expr {([lindex $edges [expr {$i - 1}] 1] + [lindex $edges $i 0]) / 2.0}]
   }
-  lappend centers [expr {([lindex $edges end 1] + $core_right) / 2.0}]
+  if {$core_right - [lindex $edges end 1] >= $bank_gap} {
+    lappend centers [expr {([lindex $edges end 1] + $core_right) / 2.0}]
+  }
   return $centers
 }
 
@@ -84,11 +94,15 @@ proc snap {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-# tuning words north, bins south, each at the mouth nearest its head
+# Tuning words go north and bins south, each head's at the mouth nearest its RAM that has room, so
+# that the heads are spread evenly over the gaps.
 foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin_valid bin_last bin_count}} {
   set centers [gap_centers $row]
   set groups {}
-  for {set head 0} {$head < [dict size $weights]} {incr head} {
+  set taken {}
+  set order [lsort -real -index 1 [lmap head [dict keys $weights] {list $head [head_center_x $head]}]]
+  foreach entry $order {
+    set head [lindex $entry 0]
     set names {}
     foreach port $ports {
       if {$port in {tune_word}} {
@@ -106,7 +120,14 @@ foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin
         }
       }
     }
-    dict lappend groups [nearest [head_center_x $head] $centers] [list [head_center_x $head] $names]
+    set room [expr {([dict size $weights] + [llength $centers] - 1) / [llength $centers]}]
+    set free {}
+    foreach center $centers {
+      lappend free [expr {[llength [lsearch -all -exact $taken $center]] < $room ? $center : 1e9}]
+    }
+    set gap [nearest [head_center_x $head] $free]
+    lappend taken [lindex $centers $gap]
+    dict lappend groups $gap [list [head_center_x $head] $names]
   }
   dict for {gap members} $groups {
     set members [lsort -real -index 0 $members]
@@ -123,20 +144,20 @@ foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin
   }
 }
 
-# groups stacked down an edge from the top of the middle row
+# groups stacked down an edge of the band between the rows
 proc stack_groups {edge groups} {
-  global middle_bottom middle_top pin_pitch
+  global band_bottom band_top pin_pitch
   set pitch [expr {$pin_pitch * 0.74}]
   set total 0
   foreach names $groups {
     incr total [llength $names]
   }
-  set spare [expr {($middle_top - $middle_bottom) - $total * $pitch}]
+  set spare [expr {($band_top - $band_bottom) - $total * $pitch}]
   if {$spare < 0} {
-    error "$total pins do not fit on the $edge edge of the middle row"
+    error "$total pins do not fit on the $edge edge of the band"
   }
   set space [expr {$spare / ([llength $groups] + 1)}]
-  set top [expr {$middle_top - $space}]
+  set top [expr {$band_top - $space}]
   foreach names $groups {
     set height [expr {[llength $names] * $pitch}]
     place_group $names $edge [expr {$top - $height / 2.0}]

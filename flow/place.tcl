@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/regions.tcl
 load_stage scan_insert
 
 set block [ord::get_db_block]
@@ -8,37 +7,23 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-proc make_region {name boxes insts} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  puts "region $name: [llength $insts] cells in [llength $boxes] boxes"
-}
-
-# head regions
-set members [head_members]
-dict for {head boxes} [head_regions] {
-  make_region head_$head $boxes [expr {[dict exists $members $head] ? [dict get $members $head] : {}}]
-}
-
-# pass-through stages by their edges
-dict for {side box} [passthrough_regions] {
+# The pass-through stages are held beside their pins. Head logic is not held to its area, since
+# a region is closed to every other cell, clock and repair buffers included.
+foreach side {west east} {
   set pattern [set passthrough_$side]
-  set insts {}
+  set region [$block findRegion passthrough_$side]
+  if {$region eq "NULL"} {
+    error "no region passthrough_$side"
+  }
+  set group [odb::dbGroup_create $region passthrough_$side]
+  set count 0
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
-      lappend insts $inst
+      $group addInst $inst
+      incr count
     }
   }
-  make_region passthrough_$side [list $box] $insts
+  puts "region passthrough_$side: $count cells"
 }
 
 # first placement, for the scan order

@@ -3,79 +3,62 @@ proc box_microns {box} {
   return [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
 }
 
-# weight RAMs by head with their row, and the extent of the middle row
+# weight RAMs by head with their row, table banks with theirs, and the band between the rows
 proc macro_rows {} {
-  global weight_macro head_pattern
+  global weight_macro head_pattern macro_halo
   set block [ord::get_db_block]
   lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
   set center_y [expr {($core_bottom + $core_top) / 2.0}]
   set weights {}
-  set middle {}
+  set tables {}
+  set band_bottom $core_bottom
+  set band_top $core_top
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [box_microns [$inst getBBox]]
+    lassign $box left bottom right top
+    set row [expr {$bottom + $top > 2 * $center_y ? "north" : "south"}]
+    if {$row eq "north"} {
+      set band_top [expr {min($band_top, $bottom - $macro_halo)}]
+    } else {
+      set band_bottom [expr {max($band_bottom, $top + $macro_halo)}]
+    }
     if {[[$inst getMaster] getName] eq $weight_macro && [regexp $head_pattern [$inst getName] -> head]} {
-      set row [expr {[lindex $box 1] + [lindex $box 3] > 2 * $center_y ? "north" : "south"}]
       dict set weights $head [concat $row $box]
     } else {
-      lappend middle $box
+      lappend tables [concat [list [$inst getName] $row] $box]
     }
   }
-  set left [tcl::mathfunc::min {*}[lmap box $middle {lindex $box 0}]]
-  set bottom [tcl::mathfunc::min {*}[lmap box $middle {lindex $box 1}]]
-  set right [tcl::mathfunc::max {*}[lmap box $middle {lindex $box 2}]]
-  set top [tcl::mathfunc::max {*}[lmap box $middle {lindex $box 3}]]
-  return [list $weights [list $left $bottom $right $top]]
+  return [list $weights [list $core_left $band_bottom $core_right $band_top] $tables]
 }
 
-# A head's region is its column of the row, from the core edge to the middle row, less its RAM
-# and halo: the band in front of the RAM's port 0 edge and the gaps on either side of it.
+proc region_boxes {name} {
+  set region [[ord::get_db_block] findRegion $name]
+  if {$region eq "NULL"} {
+    error "no region $name"
+  }
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [box_microns $box]
+  }
+  return $boxes
+}
+
+# head regions and pass-through strips, as the macro stage drew them
 proc head_regions {} {
-  global macro_halo
-  lassign [box_microns [[ord::get_db_block] getCoreArea]] core_left core_bottom core_right core_top
-  lassign [macro_rows] weights middle
-  lassign $middle middle_left middle_bottom middle_right middle_top
-  set counts {north 0 south 0}
-  dict for {head info} $weights {
-    dict incr counts [lindex $info 0]
-  }
   set regions {}
-  dict for {head info} $weights {
-    lassign $info row left bottom right top
-    set column [expr {($core_right - $core_left) / [dict get $counts $row]}]
-    set index [expr {int((($left + $right) / 2.0 - $core_left) / $column)}]
-    set x1 [expr {$core_left + $index * $column}]
-    set x2 [expr {$core_left + ($index + 1) * $column}]
-    if {$row eq "north"} {
-      set band [list $x1 [expr {$middle_top + $macro_halo}] $x2 [expr {$bottom - $macro_halo}]]
-      set side_bottom [expr {$bottom - $macro_halo}]
-      set side_top $core_top
-    } else {
-      set band [list $x1 [expr {$top + $macro_halo}] $x2 [expr {$middle_bottom - $macro_halo}]]
-      set side_bottom $core_bottom
-      set side_top [expr {$top + $macro_halo}]
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[regexp {^head_([0-9]+)$} [$region getName] -> head]} {
+      dict set regions $head [region_boxes [$region getName]]
     }
-    set boxes [list $band]
-    if {$left - $macro_halo > $x1} {
-      lappend boxes [list $x1 $side_bottom [expr {$left - $macro_halo}] $side_top]
-    }
-    if {$right + $macro_halo < $x2} {
-      lappend boxes [list [expr {$right + $macro_halo}] $side_bottom $x2 $side_top]
-    }
-    dict set regions $head $boxes
   }
-  return $regions
+  return [lsort -integer -stride 2 -index 0 $regions]
 }
 
-# pass-through stages at the west and east ends of the middle row, next to their pins
 proc passthrough_regions {} {
-  global passthrough_strip
-  lassign [box_microns [[ord::get_db_block] getCoreArea]] core_left core_bottom core_right core_top
-  lassign [lindex [macro_rows] 1] middle_left middle_bottom middle_right middle_top
-  return [list west [list $core_left $middle_bottom [expr {$core_left + $passthrough_strip}] $middle_top] \
-    east [list [expr {$core_right - $passthrough_strip}] $middle_bottom $core_right $middle_top]]
+  return [list west [lindex [region_boxes passthrough_west] 0] east [lindex [region_boxes passthrough_east] 0]]
 }
 
 # Synthesis keeps the hierarchy only in register names, so the logic between registers is given

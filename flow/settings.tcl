@@ -38,6 +38,7 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 
 # floorplan
 set target_utilization 0.55
+set band_density 0.55
 set aspect_ratio 2.0
 set core_margin 10.12
 set row_height 2.72
@@ -45,7 +46,6 @@ set site_width 0.46
 
 # macros
 set macro_halo 5.0
-set shared_channel 560.0
 set bank_gap 60.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
@@ -56,10 +56,9 @@ set table_roles {
   snapshot_0 {^snapshot[^.]*0}
   snapshot_1 {^snapshot[^.]*1}
 }
-set middle_order {pinverse_0 shared pinverse_1 snapshot_0 snapshot_1}
 set passthrough_west {^passthrough\.west_stage}
 set passthrough_east {^passthrough\.east_stage}
-set passthrough_strip 60.0
+set end_strip 100.0
 
 # pins
 set pin_layer_vertical met2
@@ -97,7 +96,7 @@ set scan_map {
 }
 
 # placement
-set place_density 0.64
+set place_density 0.60
 set max_region_density 0.62
 set routing_layers_signal met1-met4
 set routing_layers_clock met3-met4
