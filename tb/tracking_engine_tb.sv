@@ -42,13 +42,9 @@ module tracking_engine_tb;
   localparam logic [15:0] HEAD_RUNNING = 16'hF020;
   localparam logic [15:0] HEAD_PENDING = 16'hF024;
 
-  typedef enum int {HOP, START, RELEASE} due_kind_t;
-
-  typedef struct {
-    longint bin_cycle;
-    due_kind_t kind;
-    bit reported;
-  } due_t;
+  localparam int HOP = 0;
+  localparam int START = 1;
+  localparam int RELEASE = 2;
 
   // clocks and resets
   real period_ns = 9.615;
@@ -156,7 +152,9 @@ module tracking_engine_tb;
   int core_settle = 0;
 
   // tuning word checks
-  due_t hop_due [HEADS][$];
+  longint due_cycle [HEADS][$];
+  int due_kind [HEADS][$];
+  bit due_reported [HEADS];
   logic [31:0] last_word [HEADS];
   bit word_known [HEADS];
   longint start_deadline [HEADS];
@@ -183,12 +181,10 @@ module tracking_engine_tb;
   int passthrough_worst = -1;
   int passthrough_beats = 0;
 
-  function automatic due_t due_at(longint at, due_kind_t kind);
-    due_t due;
-    due.bin_cycle = at;
-    due.kind = kind;
-    due.reported = 0;
-    return due;
+  // one entry a tuning word that the model expects
+  function automatic void push_due(int h, longint at, int kind);
+    due_cycle[h].push_back(at);
+    due_kind[h].push_back(kind);
   endfunction
 
   function automatic logic [31:0] word_of(int h);
@@ -205,7 +201,9 @@ module tracking_engine_tb;
       dwell_position[h] = 0;
       wait_release[h] = 0;
       hold_bins_left[h] = 0;
-      hop_due[h].delete();
+      due_cycle[h].delete();
+      due_kind[h].delete();
+      due_reported[h] = 0;
       word_known[h] = 0;
       start_deadline[h] = -1;
       next_record[h] = 0;
@@ -263,23 +261,28 @@ module tracking_engine_tb;
   // tuning word of a head against the model
   function automatic void check_strobe(int h, longint port_cycle);
     logic [31:0] expected;
-    due_t due;
+    longint due;
+    int kind;
+    bit reported;
     int latency;
-    if (model.head[h].expected_words.size() == 0 || hop_due[h].size() == 0) begin
+    if (model.head[h].expected_words.size() == 0 || due_cycle[h].size() == 0) begin
       fail($sformatf("head %0d: tuning word %h with no hop", h, word_of(h)));
       return;
     end
     expected = model.head[h].expected_words.pop_front();
-    due = hop_due[h].pop_front();
+    due = due_cycle[h].pop_front();
+    kind = due_kind[h].pop_front();
+    reported = due_reported[h];
+    due_reported[h] = 0;
     if (word_of(h) != expected) begin
       fail($sformatf("head %0d: tuning word %h, model %h (line %0d)", h, word_of(h), expected,
                      model.head[h].line));
     end
-    latency = int'(port_cycle - due.bin_cycle);
-    case (due.kind)
+    latency = int'(port_cycle - due);
+    case (kind)
       HOP: begin
         if (latency > worst_hop) worst_hop = latency;
-        if (latency > HOP_LIMIT && !due.reported) begin
+        if (latency > HOP_LIMIT && !reported) begin
           fail($sformatf("head %0d: hop latency %0d cycles", h, latency));
         end
       end
@@ -348,7 +351,7 @@ module tracking_engine_tb;
     hop_serial[h]++;
     if (m.sweep_count != 0 && m.boundary_cycle == cycle) sweep_end_cycle[h] = cycle;
     if (m.expected_words.size() > queued) begin
-      hop_due[h].push_back(due_at(cycle, m.state == HELD ? RELEASE : HOP));
+      push_due(h, cycle, m.state == HELD ? RELEASE : HOP);
     end
     if (m.state == HELD) begin
       wait_release[h] = 1;
@@ -380,12 +383,12 @@ module tracking_engine_tb;
           fail($sformatf("head %0d: tune_word changed to %h without a strobe", h, word_of(h)));
           last_word[h] = word_of(h);
         end
-        if (hop_due[h].size() != 0 && hop_due[h][0].kind == HOP && !hop_due[h][0].reported &&
-            cycle - 1 - hop_due[h][0].bin_cycle > HOP_LIMIT) begin
+        if (due_cycle[h].size() != 0 && due_kind[h][0] == HOP && !due_reported[h] &&
+            cycle - 1 - due_cycle[h][0] > HOP_LIMIT) begin
           fail($sformatf("head %0d: no tuning word %0d cycles after bin_last", h, HOP_LIMIT));
-          hop_due[h][0].reported = 1;
+          due_reported[h] = 1;
         end
-        if (hop_due[h].size() != 0 && hop_due[h][0].kind == START && start_deadline[h] >= 0 &&
+        if (due_cycle[h].size() != 0 && due_kind[h][0] == START && start_deadline[h] >= 0 &&
             cycle - 1 > start_deadline[h] + 64) begin
           fail($sformatf("head %0d: no first tuning word after the RUN write", h));
           start_deadline[h] = -1;
@@ -690,7 +693,7 @@ module tracking_engine_tb;
       if (bits[h] && !run_bits[h]) feed[h] = 0;
       if (bits[h] && !run_bits[h] && model.head[h].start(cycle)) begin
         started[h] = 1;
-        hop_due[h].push_back(due_at(cycle, START));
+        push_due(h, cycle, START);
         start_deadline[h] = -1;
       end
       if (!bits[h] && run_bits[h] && model.head[h].running()) model.head[h].stop_requested = 1;
@@ -698,7 +701,7 @@ module tracking_engine_tb;
     run_bits = bits;
     host_write(RUN, {22'h0, bits});
     for (int h = 0; h < HEADS; h++) begin
-      if (started[h] && hop_due[h].size() != 0) start_deadline[h] = cycle + START_LIMIT;
+      if (started[h] && due_cycle[h].size() != 0) start_deadline[h] = cycle + START_LIMIT;
     end
   endtask
 
@@ -708,7 +711,7 @@ module tracking_engine_tb;
       @(posedge clk);
       waiting = 0;
       for (int h = 0; h < HEADS; h++) begin
-        if (heads[h] && hop_due[h].size() != 0 && hop_due[h][0].kind == START) waiting = 1;
+        if (heads[h] && due_kind[h].size() != 0 && due_kind[h][0] == START) waiting = 1;
       end
     end while (waiting);
     for (int h = 0; h < HEADS; h++) begin
