@@ -2,168 +2,185 @@
 Floorplan
 =========
 
-The tracking engine is one flat block on sky130hd. Its weight RAMs stand in two rows along the north and
-south edges, one RAM for each head, and the four table banks stand in a middle row with the shared unit
-between the two pseudo-inverse banks. Each head's logic is placed in front of its own RAM, in the band
-between that row and the middle row and in the gap on the west side of the RAM. Tuning words leave on the
-north edge and count bins enter on the south edge, so every head is one edge away from one of its two
-streams and two row gaps away from the other. The flow derives every position from the head count of the
-netlist (6 to 11), so the same scripts serve any accepted HEADS. The figures below are for HEADS = 7.
+The tracking engine is one flat block on sky130hd. All ten SRAM macros stand in two rows along the long
+edges: the north row holds the larger half of the weight RAMs with pseudo-inverse bank 0 and snapshot
+bank 0, and the south row holds the other weight RAMs with bank 1 of each pair. The logic fills one band
+between the rows. Every head's RAM faces the band with its port 0 edge, the pseudo-inverse banks face the
+shared unit in the middle of the band, and the snapshot banks stand at the east end next to the result
+stream. Tuning words leave through the gaps of the north row and count bins arrive through the gaps of
+the south row. The flow derives every position from the head count of the netlist (6 to 11). The figures
+below are for HEADS = 6 (88,695 cells from synthesis).
 
 .. image:: layout_placed.png
    :width: 100%
 
+The picture shows the placed design of the run "Placement at HEADS = 6", last run.
+
 Outline
 =======
 
-The core is sized from the synthesized netlist at the start of the floorplan stage. Every register that
-will be swapped for a scan flop is counted at its scan twin's area, and every macro is counted with a full
-5 um halo. Utilization is standard-cell area, without taps, over the core less the macros and their halos
-that fall inside it.
+The core width is set by the north row and its height by the band. The north row holds
+ceil(HEADS / 2) weight RAMs (683.10 x 416.54 um) and two table banks (479.78 x 397.50 um), each with a
+gap on its west side. The gaps share the tuning-word pins, so a gap is wide enough for its share of
+them at the 1.84 um pin pitch, plus both halos, and never narrower than 60 um. The band is sized so that
+the standard cells fill 55% of it, less the two end strips of 100 um. The top and bottom rows of macros
+each take a macro height, a 5 um halo and up to one 6.9 um routing-grid step.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - item (HEADS = 7)
+   * - item (HEADS = 6)
      - value
-   * - standard cells after scan insertion
-     - 1.445 mm2 (1.209 mm2 before)
-   * - 7 weight RAMs (683.10 x 416.54 um) and 4 table banks (479.78 x 397.50 um)
-     - 2.755 mm2
-   * - halos of 5 um, full rings
-     - 0.113 mm2
-   * - core at 55% and 2:1
-     - 3,317.52 x 1,656.48 um (5.495 mm2)
+   * - standard cells, scan flops at their scan size
+     - 1,257,562 um2
+   * - north row gap: 198 pins over 5 gaps at 1.84 um, plus 2 x 5 um
+     - 83.72 um
+   * - south row gap: 60 pins over 5 gaps
+     - 60.00 um
+   * - north row: 3 x 683.10 + 2 x 479.78 + 5 x 83.72
+     - 3,427.46 um
+   * - band height: 1,257,562 / 0.55 / (3,427.46 - 2 x 100)
+     - 708.44 um
+   * - core: band plus 2 x (416.54 + 5 + 6.9), whole rows
+     - 3,427.46 x 1,566.72 um (5.370 mm2)
    * - die, with a 10.12 um margin
-     - 3,337.76 x 1,676.72 um (5.596 mm2)
-   * - utilization at placement start
-     - 54.8%
+     - 3,447.70 x 1,586.96 um (5.471 mm2)
+   * - band as placed, between the row halos
+     - 433.60 to 1,152.46 um
+   * - utilization at placement start (cells over core less macros and halos)
+     - 44.7%
 
-The core height is rounded to whole rows and the width to whole sites. The die stays within the 7 mm2 of
-the requirements for HEADS up to 9. At HEADS = 10 the same rule gives about 7.2 mm2, which the flow builds
-but which is over the limit.
+A 2:1 core at 55% global utilization would be 3,117 um wide and could not hold the north row. The row
+therefore sets the width, and the height follows from the band at 55%. The global figure is lower than
+55% because the row gaps and end strips are kept for routes and the band takes only the cells. At 55% of
+the band the design routes globally with no overflow (see the run record), while the three-row plan at
+55% global utilization did not route. The same rule gives about 6.8 mm2 at HEADS = 8. From HEADS = 9 on,
+the north row alone is about 5,000 um long and the die passes the 7 mm2 of the requirements, so the
+flow builds it but it is over the limit. Only HEADS = 6 has been run.
 
 Macro placement
 ===============
 
-The weight RAMs are split between the rows, the larger half (four at HEADS = 7) in the north row. Each row
-is divided into equal columns, and each RAM stands at the east end of its column with 30 um to the column
-edge. The north row is R0 with its top edge at the core top, and the south row is MX with its bottom edge
-at the core bottom, so port 0's pins (bottom edge and lower left edge in R0) face the band and the west
-gap in both rows. Every top edge lies 0.8 um above a multiple of 6.9 um, which the router needs for the
-SRAM pins, so an edge row can stand up to 6.9 um off the core boundary.
-
-The middle row holds, from west to east, pseudo-inverse bank 0, a 560 um channel for the shared unit,
-pseudo-inverse bank 1 and the two snapshot banks, 60 um apart, centred in the core and mirrored (MX) so
-that their pins face the taller north band. The snapshot banks are toward the east edge, where the result
-stream leaves. The row's height is chosen so that a north column and a south column have the same free
-area, which puts its bottom edge at 548.60 um and leaves bands of about 110 um (south) and 295 um (north).
+Each row runs from west to east: the weight RAMs of the heads west of the shared slot, the
+pseudo-inverse bank over the slot, the other weight RAMs, and the snapshot bank flush with the east core
+edge. Each macro aims at the middle of the area that it serves, and the row is then packed to its gap,
+so at HEADS = 6 both rows are packed from the west edge. The north row is R0 with its top edge at the
+core top, and the south row is MX with its bottom edge at the core bottom, so port 0 (bottom edge and
+lower left edge in R0) faces the band in both rows. Every top edge lies 0.8 um above a multiple of
+6.9 um. Port 0's left-edge pins (``csb0``, ``web0``, ``clk0`` and the upper address bits) face the gap
+west of their macro, which is why no macro stands flush with the west core edge.
 
 The heads follow the state chain's ring, which starts and ends at the shared unit: west along the north
-row from the column beside the shared unit, east along the south row, then west along the north row back
-to the shared unit. Consecutive heads are therefore neighbours, and no chain hop crosses more than one
-column.
+half of the band from the shared slot, east along the south half, then back west in the north half.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 22 18 12 24 24
 
-   * - head
-     - row, column
+   * - macro
+     - row position
      - orientation
      - lower left corner (um)
-   * - 0
-     - north 0
+     - head area (um)
+   * - head 0 weights
+     - north 2 of 5
      - R0
-     - (126.50, 1247.16)
-   * - 1
-     - south 0
+     - (860.66, 1157.46)
+     - 1,036.78 to 1,963.44, north half
+   * - head 1 weights
+     - north 1 of 5
+     - R0
+     - (93.84, 1157.46)
+     - 110.12 to 1,036.78, north half
+   * - head 2 weights
+     - south 1 of 5
      - MX
-     - (402.96, 12.06)
-   * - 2
-     - south 1
+     - (187.68, 12.06)
+     - 110.12 to 1,036.78, south half
+   * - head 3 weights
+     - south 2 of 5
      - MX
-     - (1508.80, 12.06)
-   * - 3
-     - south 2
+     - (931.04, 12.06)
+     - 1,036.78 to 1,963.44, south half
+   * - head 4 weights
+     - south 4 of 5
      - MX
-     - (2614.64, 12.06)
-   * - 4
-     - north 3
+     - (2,214.44, 12.06)
+     - 2,410.92 to 3,337.58, south half
+   * - head 5 weights
+     - north 4 of 5
      - R0
-     - (2614.64, 1247.16)
-   * - 5
-     - north 2
-     - R0
-     - (1785.26, 1247.16)
-   * - 6
-     - north 1
-     - R0
-     - (955.88, 1247.16)
+     - (2,190.98, 1157.46)
+     - 2,410.92 to 3,337.58, north half
    * - pseudo-inverse 0, 1
-     - middle
-     - MX
-     - (369.38, 548.60), (1408.98, 548.60)
+     - north 3, south 3
+     - R0, MX
+     - (1,627.48, 1176.50), (1,674.40, 17.30)
+     - shared slot 1,963.44 to 2,410.92
    * - snapshot 0, 1
-     - middle
-     - MX
-     - (1949.02, 548.60), (2488.60, 548.60)
+     - north 5, south 5
+     - R0, MX
+     - (2,957.80, 1176.50), (2,957.80, 17.30)
+     - east strip
 
 The macros keep R0 or MX, so their met4 supply bars stay vertical and every met5 strap crosses them. The
-60 um gaps between adjacent banks of the middle row carry soft placement blockages, so that the routes that
-cross the row there find free tracks.
+gap west of every macro carries a soft placement blockage from the band's edge to the core edge, so
+that the routes to the port 0 pins and to the pins on the die edge find free tracks.
 
-Head regions
-============
+Band and head areas
+===================
+
+The band is split at the height that gives each half the same area per head, three heads in each half at
+HEADS = 6. Half of each row's heads (rounded up) lie west of the shared slot. The slot spans both halves
+and its width is the band width times the share of cells that belong to no head (13.9%, 447.47 um), so
+the slot and the head areas start at one density. Strips of 100 um at both ends of the band hold the
+pass-through stages in their top third, beside the ``raw_in`` and ``raw_out`` pins, and leave the rest
+for the bridge, the stream and the port cells.
 
 Synthesis keeps the hierarchy only in register names. Each head's registers are found by name, and the
 logic between registers is given to the head to which at least two thirds of its neighbours on nets of up
-to 24 pins belong, over six rounds. Cells that stay unassigned, and the shared unit, are free to go
-anywhere. Each head is then held to an inclusive placement region: its column from the core edge to the
-middle row, less its RAM and halo, in three boxes (the band, the west gap and the sliver east of the RAM).
-The two pass-through stages are held to strips 60 um wide at the west and east ends of the middle row,
-next to their pins, so the only long segment is the one with a whole cycle.
+to 24 pins belong, over six rounds. The head areas are stored as empty regions: they set the RAM
+positions and carry the density budget, but they hold no cells, because a region with cells is closed
+to every other cell, the clock tree and repair buffers included. Placement is free within the band,
+and only the pass-through stages are held to their regions.
 
-Every region is budgeted at 62% at placement start, against the 55% of the whole core. The shared unit,
-bridge, result stream and pass-through (0.175 mm2 of cells) fill the rest of the middle row at about 32%.
+Every head area is budgeted at 62% at placement start.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 25 25 20
 
    * - head
-     - region (um2)
+     - area (um2)
      - cells (um2)
      - density
    * - 0
-     - 298,975
-     - 181,074
-     - 60.6%
+     - 333,070
+     - 180,237
+     - 54.1%
    * - 1
-     - 296,116
-     - 181,712
-     - 61.4%
+     - 333,070
+     - 180,004
+     - 54.0%
    * - 2
-     - 296,116
-     - 180,579
-     - 61.0%
+     - 333,070
+     - 180,781
+     - 54.3%
    * - 3
-     - 296,116
-     - 180,207
-     - 60.9%
+     - 333,070
+     - 181,838
+     - 54.6%
    * - 4
-     - 298,975
-     - 182,768
-     - 61.1%
+     - 333,070
+     - 180,330
+     - 54.1%
    * - 5
-     - 298,975
-     - 183,465
-     - 61.4%
-   * - 6
-     - 298,975
-     - 180,145
-     - 60.3%
+     - 333,070
+     - 178,801
+     - 53.7%
+
+The cells of no head take 175,571 um2. The placer target density is 0.60, five points over the band.
 
 Pins
 ====
@@ -177,18 +194,21 @@ Pins
      - position
    * - ``tune_strobe``, ``tune_word``
      - north
-     - each head's group at the north row gap nearest its RAM, met2, 1.84 um pitch
+     - each head's group at the north row gap nearest its RAM, at most two heads a gap, met2, 1.84 um pitch
    * - ``bin_valid``, ``bin_last``, ``bin_count``
      - south
-     - each head's group at the south row gap nearest its RAM, met2, 1.84 um pitch
+     - each head's group at the south row gap nearest its RAM, at most two heads a gap, met2, 1.84 um pitch
    * - ``raw_in_*``, then ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, then ``scan_*``, ``test_mode``
      - west
-     - stacked down the middle row's west end, met3, 1.36 um pitch
+     - stacked down the band's west end, met3, 1.36 um pitch
    * - ``raw_out_*``, then ``res_*``
      - east
-     - stacked down the middle row's east end, met3, 1.36 um pitch
+     - stacked down the band's east end, met3, 1.36 um pitch
 
-Signal pins use met2 and met3 only. The supply pins ``VPWR`` and ``VGND`` are on met5.
+At HEADS = 6 the tuning words of heads 1 and 2 leave through the gap at 819 um, heads 0 and 3 at
+1,586 um, head 5 at 2,149 um and head 4 at 2,916 um. The bins of head 1 enter through the west edge gap
+of the south row, heads 0 and 2 at 901 um, head 3 at 1,645 um and heads 4 and 5 at 2,184 um. Signal
+pins use met2 and met3 only. The supply pins ``VPWR`` and ``VGND`` are on met5.
 
 Power grid
 ==========
@@ -216,16 +236,46 @@ Power grid
 
 The SRAMs are joined by a macro grid that connects their vertical met4 supply bars (``vccd1``, ``vssd1``)
 to the met5 straps that cross them. Both nets pass the grid's connectivity check at the power grid stage.
-Signals are routed on met1 to met4.
+Signals are routed on met1 to met4. The rails and straps take about 4% of met1 and met4 in global
+routing.
 
 Clock structure
 ===============
 
-The core clock enters on the west edge at the middle row's west end. Its trunk is planned along the
-middle row, with branches north and south through the row gaps and the shared unit's channel into each
-head's band and west gap. The SRAM clock pins are to be balanced against the registers that capture their
-read data, since the macros give read data after the falling edge. ``pclk`` serves only the bridge at the
-west end and needs a small tree of its own. The tree is not built yet.
+The core clock enters on the west edge at the band's middle, and the tree builder grows the tree from
+that pin over the band, with a skew limit of 0.20 ns and a sink slew aim of 0.25 ns at the slow corner.
+The SRAMs give read data after the falling edge, so their clock pins are taken off the clock net before
+the tree is built. Afterwards each macro's ``clk0`` and ``clk1`` join the leaf net that clocks most of
+the registers that capture its read data, so the macro and those registers share one clock arrival.
+``pclk`` serves only the bridge at the west end and gets a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (slow corner, placement wires)
+     - ``clk``
+     - ``pclk``
+   * - sinks
+     - 28,409
+     - 89
+   * - clock buffers
+     - 3,697
+     - 18
+   * - latency
+     - 3.16 to 3.29 ns
+     - 1.85 to 1.86 ns
+   * - skew of the tree
+     - 134 ps
+     - 4 ps
+   * - largest slew at a register
+     - 167 ps
+     - 108 ps
+
+After the tree the port budgets are read again, so that they count from the mean clock arrival, and
+setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a
+hold margin of 0.05 ns. Slews are repaired to 45% inside the 1.5 ns limit (0.83 ns), so that the
+screened grade's 0.9 ns needs few changes.
 
 Scan
 ====
@@ -233,4 +283,5 @@ Scan
 Registers are swapped for their muxed-D scan twins after the power grid, except the first stages of the
 synchronizers. After a first global placement they are stitched by location into 16 chains on ``clk``
 and one on ``pclk``, each chain going east in one strip and back west in the next, so both ends lie at the
-west edge near the scan pins.
+west edge near the scan pins. At HEADS = 6 the ``clk`` chains hold 1,775 or 1,776 flops and the ``pclk``
+chain 86.

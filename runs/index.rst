@@ -98,3 +98,19 @@ area without the SRAM macros.
      - 54% of gcells
      - not run
      - 1.60
+   * - :doc:`placement_heads6` HEADS = 6, three rows
+     - placement, global route
+     - +0.81
+     - 0
+     - not run
+     - 60% of die
+     - not run
+     - 1.39
+   * - :doc:`placement_heads6` HEADS = 6, two rows, free placement
+     - placement, global route
+     - +1.18
+     - 0
+     - not run
+     - none
+     - not run
+     - 1.37
