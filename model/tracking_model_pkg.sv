@@ -27,14 +27,17 @@ package tracking_model_pkg;
 
   // arithmetic
 
+  localparam longint MOST_32 = 64'sd2147483647;
+  localparam longint LEAST_32 = -64'sd2147483648;
+
   function automatic word_t sat32(longint value);
-    if (value > longint'(32'sh7fffffff)) return 32'h7fffffff;
-    if (value < -longint'(2147483648)) return 32'h80000000;
+    if (value > MOST_32) return 32'h7fffffff;
+    if (value < LEAST_32) return 32'h80000000;
     return word_t'(value);
   endfunction
 
   function automatic bit saturates(longint value);
-    return value > longint'(32'sh7fffffff) || value < -longint'(2147483648);
+    return value > MOST_32 || value < LEAST_32;
   endfunction
 
   function automatic longint signed32(word_t value);
