@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 scripts/design_files.py files)
 
 include tools/tools.mk
 
-.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views floorplan place utilization check-floorplan early FORCE
+.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views floorplan place cts route finish gds utilization check-floorplan hold-buffers early FORCE
 all: synth eqcheck check-macro-inputs place check-floorplan
 
 tools-check:
@@ -83,15 +83,18 @@ $(MACRO_CHECK_LOG): $(MACRO_CHECK_LOG:.log=.sha256)
 
 # layout stages, each rerun when the content of its inputs changes
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl flow/regions.tcl
-LAYOUT_STAGES := floorplan macros pins pdn scan_insert place
+LAYOUT_STAGES := floorplan macros pins pdn scan_insert place cts route finish
 stage_db = $(BUILD)/$(1)/$(TOP).odb
 stage_def = $(BUILD)/$(1)/$(TOP).def
 
 floorplan: $(call stage_db,pdn)
 place: $(call stage_db,place)
+cts: $(call stage_db,cts)
+route: $(call stage_db,route)
+finish: $(call stage_db,finish)
 
-$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(SDC_FILES) $(MACRO_LIBS) flow/floorplan.tcl $(FLOW_SETTINGS) \
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(MACRO_LEFS) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) flow/floorplan.tcl $(FLOW_SETTINGS) \
 		tools/tools.mk -- HEADS=$(HEADS) "$(LAYOUT_TOOL)"
 
 $(BUILD)/macros/inputs.sha256: $(call stage_db,floorplan) FORCE
@@ -109,7 +112,33 @@ $(BUILD)/scan_insert/inputs.sha256: $(call stage_db,pdn) FORCE
 $(BUILD)/place/inputs.sha256: $(call stage_db,scan_insert) FORCE
 	@python3 scripts/stage_inputs.py $@ $(call stage_db,scan_insert) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
 
+$(BUILD)/cts/inputs.sha256: $(call stage_db,place) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,place) flow/cts.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/route/inputs.sha256: $(call stage_db,cts) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,cts) flow/route.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/finish/inputs.sha256: $(call stage_db,route) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,route) flow/finish.tcl $(FLOW_SETTINGS)
+
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_db,$(stage)): $(BUILD)/$(stage)/inputs.sha256 ; $$(call run_layout_stage,$(stage))))
+
+# GDS by stream-out of the final DEF, with the cells' and macros' layouts and the kit's layer map
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS := $(BUILD)/finish/$(TOP).gds
+
+gds: $(GDS)
+
+$(GDS): $(call stage_db,finish) scripts/stream_gds.py
+	rm -f $(BUILD)/finish/partial.gds
+	klayout -zz -r scripts/stream_gds.py -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" -rd layer_map=$(LAYER_MAP) \
+		-rd cells="$(CELL_GDS) $(MACRO_GDS)" -rd design_def=$(call stage_def,finish) -rd gds=$(BUILD)/finish/partial.gds \
+		> $(BUILD)/finish/gds.log 2>&1 || { tail -20 $(BUILD)/finish/gds.log; exit 1; }
+	mv $(BUILD)/finish/partial.gds $@
+	grep "pin shapes" $(BUILD)/finish/gds.log
 
 # utilization at placement start, global and by head region
 UTILIZATION_REPORT := $(BUILD)/utilization.log
@@ -124,6 +153,11 @@ $(UTILIZATION_REPORT): $(call stage_db,scan_insert) scripts/utilization.tcl $(FL
 check-floorplan: $(call stage_db,place) $(UTILIZATION_REPORT)
 	$(call run_layout_check,scripts/check_floorplan.tcl,$(call stage_def,place),$(BUILD)/check_floorplan.log)
 	@tail -n 1 $(BUILD)/check_floorplan.log
+
+# hold buffers against standard-cell area in the routed design
+hold-buffers: $(call stage_db,route)
+	$(call run_layout_check,scripts/hold_buffer_share.tcl,$(call stage_def,route),$(BUILD)/hold_buffers.log)
+	@tail -n 1 $(BUILD)/hold_buffers.log
 
 # early sign-off on the placed design
 EARLY_DIR := build/signoff/early

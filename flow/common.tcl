@@ -15,6 +15,22 @@ proc load_stage {stage} {
   source $platform_dir/setRC.tcl
 }
 
+# both timing corners, for the stages from the clock tree on
+proc load_corners {stage} {
+  global build_dir design sdc_file platform_dir threads slow_lib fast_lib macro_libs
+  set_thread_count $threads
+  define_corners slow fast
+  read_db $build_dir/$stage/$design.odb
+  foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
+    read_liberty -corner $corner $lib
+    foreach macro_lib $macro_libs {
+      read_liberty -corner $corner $macro_lib
+    }
+  }
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
 proc save_stage {stage} {
   global build_dir design
   file mkdir $build_dir/$stage

@@ -26,6 +26,10 @@ foreach side {west east} {
   puts "region passthrough_$side: $count cells"
 }
 
+# Synthesis ties the unused port 1 inputs of all ten macros to one net across the die, so every
+# tied pin gets a tie cell of its own.
+repair_tie_fanout -separation $tie_separation
+
 # first placement, for the scan order
 global_placement -density $place_density
 source flow/scan_stitch.tcl

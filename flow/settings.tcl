@@ -21,8 +21,8 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set weight_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set table_macro sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_lefs [list $sram_dir/lef/$weight_macro.lef $sram_dir/lef/$table_macro.lef]
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # The SRAM views are typical only, and their 0.04 ns input slew limit stops repair at
 # the slow corner, so the flow reads the run-time copies that synthesis writes.
@@ -31,9 +31,14 @@ if {[info exists ::env(MACRO_LIB_DIR)]} {
   set macro_lib_dir $::env(MACRO_LIB_DIR)
 }
 set macro_libs [list $macro_lib_dir/${weight_macro}_TT_1p8V_25C.lib $macro_lib_dir/${table_macro}_TT_1p8V_25C.lib]
+
+# the run-time LEF copies give the SRAM inputs an antenna gate area, so antenna repair sees those nets
+set macro_lefs [list $macro_lib_dir/$weight_macro.lef $macro_lib_dir/$table_macro.lef]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set diode_cell sky130_fd_sc_hd__diode_2
+set tie_separation 5.0
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 
 # floorplan
@@ -101,3 +106,21 @@ set max_region_density 0.62
 set routing_layers_signal met1-met4
 set routing_layers_clock met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# clock tree and repairs behind it
+set cts_max_skew 0.20
+set cts_max_sink_slew 0.25
+set slew_margin 45
+set cap_margin 20
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_pattern {^hold[0-9]+$}
+set hold_buffer_limit 2.0
+
+# routing
+set antenna_margin 30
+set route_rounds 16
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# finish
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -1,0 +1,123 @@
+source flow/settings.tcl
+source flow/common.tcl
+load_corners place
+
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# registers that capture a macro's read data, up to three cells behind dout0
+proc capture_flops {macro} {
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[string match dout0* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set flops {}
+  set seen {}
+  for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $macro || [$iterm isOutputSignal] || [dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          lappend flops $inst
+        } elseif {![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $flops
+}
+
+# The macros give read data after the falling edge, so their clock pins leave the tree here and
+# join the leaf net of the registers that capture that data once the tree is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set flops [capture_flops $inst]
+  if {![llength $flops]} {
+    error "no register captures the read data of [$inst getName]"
+  }
+  set pins {}
+  foreach name {clk0 clk1} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+      $iterm disconnect
+    }
+  }
+  lappend macro_clocks [list $inst $pins $flops]
+}
+
+clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+
+foreach entry $macro_clocks {
+  lassign $entry inst pins flops
+  set counts {}
+  foreach flop $flops {
+    dict incr counts [[$flop findITerm CLK] getNet]
+  }
+  set leaf ""
+  set best 0
+  dict for {net count} $counts {
+    if {$count > $best} {
+      set leaf $net
+      set best $count
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $leaf
+  }
+  puts "macro [$inst getName] clocked from [$leaf getName], beside $best of [llength $flops] capture registers"
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+# Slews are held well inside the later 0.9 ns limit here, where buffers are still cheap to place,
+# and loads keep a margin for the wires that routing adds at the SRAM outputs.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# timing after the tree
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -fields {slew cap input_pins} -digits 3
+report_check_types -max_slew -max_capacitance -violators
+report_clock_skew
+report_clock_skew -hold
+report_design_area
+
+save_stage cts
