@@ -14,7 +14,8 @@ below are for HEADS = 6 (88,695 cells from synthesis).
 .. image:: layout_placed.png
    :width: 100%
 
-The picture shows the placed design of the run "Placement at HEADS = 6", last run.
+The picture shows the placed design of the run "Placement at HEADS = 6", with a tie cell for every
+tied pin.
 
 Outline
 =======

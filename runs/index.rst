@@ -114,3 +114,19 @@ area without the SRAM macros.
      - none
      - not run
      - 1.37
+   * - :doc:`placement_heads6` HEADS = 6, tie cell for every tied pin
+     - placement, global route
+     - +0.51
+     - 0
+     - not run
+     - none
+     - not run
+     - 1.37
+   * - :doc:`route_heads6` HEADS = 6
+     - detailed route, extraction, fill, GDS
+     - +0.33
+     - 0
+     - +0.08
+     - none
+     - 0
+     - 1.47

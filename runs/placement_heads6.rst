@@ -136,10 +136,17 @@ tracks, and every one of them still has free tracks.
      - 5.471
      - no overflow, usage 57.1%
 
+Tie cells
+=========
+
+The routing runs that followed showed one net that tied the unused port 1 address pins of all ten
+macros, 115 pins across the die. Placement now gives every tied pin its own tie cell. With that the
+placement gives WNS +0.51 ns, TNS 0 and no global route overflow, and the picture in the floorplan
+reference is of this placement. The outline, macro positions and head areas are unchanged.
+
 Not checked
 ===========
 
 Placement does not hold the heads to their areas. In the trial, between 13% (head 4, whose logic took
 the shared slot next to its RAM) and 93% (head 5) of a head's cells lay within 20 um of its area, so
-the head areas are a budget and not a fence. Only HEADS = 6 was run. The picture in the floorplan
-reference is of the final run.
+the head areas are a budget and not a fence. Only HEADS = 6 was run.
