@@ -195,7 +195,8 @@ Sweep boundary
 When the last dwell of a sweep ends the head does, in one cycle: swap the sum banks, clear the visited bits of the new current bank, copy each line's ``NEXT`` into ``WORKING`` and count the sweep in ``SWEEP_COUNT``.
 It raises its update request once the last dwell's sums and visited bit are in the finished bank, at most 6 cycles after the boundary. Bins of the next sweep go to the new current bank from the first one.
 The update request stays up until the shared unit has written the line's new ``NEXT`` and ``INTEGRATOR`` words of every line and then ``UPDATE_DONE``.
-If a sweep ends while the head's previous update request is still up, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. The hop latency of that hop is then longer than 4 cycles.
+The update counts as outstanding from its boundary until ``UPDATE_DONE``, also in the cycles before the request rises, and ``HEAD_STATUS[1]`` shows it over that time.
+If a sweep ends while the head's previous update is outstanding, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. The hop latency of that hop is then longer than 4 cycles.
 
 A rising ``RUN`` bit arms a start, which is taken once the head is stopped and not pending. Starting a head copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
 Clearing a head's ``RUN`` bit lets the head finish its sweep. At that sweep's boundary the head swaps banks and raises its update request as usual, then stops instead of sending a tuning word.
@@ -207,7 +208,7 @@ A head counts as running from its start until it stops, and as pending while its
 Servo and solve
 ---------------
 
-The shared unit serves heads whose update request is up, one at a time, the lowest head number first among those waiting. For each line j of the head it computes, with the finished bank (the bank that is not current):
+The shared unit serves heads whose update request is up, one at a time, in round-robin order. The next head is the lowest waiting head number above the head served last, or the lowest waiting head when none is above it, and head 0 comes first after reset. For each line j of the head it computes, with the finished bank (the bank that is not current):
 
 * for a visited line, with e = finished slope sum, i = ``INTEGRATOR`` and the gains ``SERVO_KI`` and ``SERVO_KP``:
 

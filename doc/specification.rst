@@ -188,7 +188,8 @@ For head h the shared unit reads ``HEAD_STATUS`` and ``SWEEP_COUNT``, then for e
 The reads of the next waiting head are issued while the current head is served, so the ring's round trip is paid once in a busy period.
 The 20 pseudo-inverse words of the head are read from the bank in use, and the record is written as 16 words into the snapshot write bank.
 
-The next head is chosen, the lowest waiting head number first, when its first read is issued. A head whose request rises after that waits for the following choice.
+The next head is chosen in round-robin order when its first read is issued: the lowest waiting head number above the head chosen last, or the lowest waiting head when none is above it. Head 0 comes first after reset, and a head that overruns in every sweep cannot keep a higher head waiting. A head whose request rises after the choice waits for the following one.
+An update counts as outstanding from its sweep boundary, a few cycles before the request rises, until ``UPDATE_DONE``, and ``HEAD_STATUS[1]`` shows it over that whole time.
 
 Resources
 ---------
@@ -236,7 +237,7 @@ Both stay below the 1,024 cycles allowed. At the chosen ``HEADS`` = 6 the worklo
 Overrun
 -------
 
-A head is held for an overrun when its sweep ends while its previous update request is still up (see "Tracking engine interface, section Sweep boundary").
+A head is held for an overrun when its sweep ends while its previous update is still outstanding (see "Tracking engine interface, section Sweep boundary").
 Counted from the ``bin_last`` that ends a sweep, every head's update is complete within the busy period above, about 580 cycles at ``HEADS`` = 10 and 645 at ``HEADS`` = 11, provided that no head is served twice in that time.
 No head can overrun while every running head's sweeps last at least that long. If one head's sweeps are shorter, that head can be served twice in one busy period, and any head can then overrun.
 A sweep of n hops with dwells of at least b bins lasts at least n x b cycles.

@@ -88,7 +88,11 @@ module servo_solver
   // selection
   logic [HEADS-1:0] taken;
   logic [HEADS-1:0] waiting_heads;
-  logic [3:0]       lowest_waiting;
+  logic [3:0]       first_waiting;
+  logic [3:0]       later_waiting;
+  logic             later_found;
+  logic [3:0]       chosen_head;
+  logic [3:0]       last_served;
   logic [HEADS-1:0] select_mask;
   logic [HEADS-1:0] release_mask;
 
@@ -218,15 +222,32 @@ module servo_solver
     end
   endfunction
 
-  // head selection, lowest waiting head first, chosen when its status read is issued
+  // head selection, round robin from the last head served, chosen when its status read is issued
   assign waiting_heads = update_request & ~taken;
 
   always_comb begin
-    lowest_waiting = '0;
+    first_waiting = '0;
+    later_waiting = '0;
+    later_found = 1'b0;
     for (int h = HEADS - 1; h >= 0; h--) begin
       if (waiting_heads[h]) begin
-        lowest_waiting = 4'(h);
+        first_waiting = 4'(h);
       end
+      if (waiting_heads[h] && 4'(h) > last_served) begin
+        later_waiting = 4'(h);
+        later_found = 1'b1;
+      end
+    end
+  end
+
+  assign chosen_head = later_found ? later_waiting : first_waiting;
+
+  // reset to the highest head, so that head 0 is served first
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      last_served <= 4'(HEADS - 1);
+    end else if (fetch_state == FETCH_STATUS && fetch_grant) begin
+      last_served <= chosen_head;
     end
   end
 
@@ -234,7 +255,7 @@ module servo_solver
     select_mask = '0;
     release_mask = '0;
     if (fetch_state == FETCH_STATUS && fetch_grant) begin
-      select_mask[lowest_waiting] = 1'b1;
+      select_mask[chosen_head] = 1'b1;
     end
     if (chain_reply.valid && reply_tag.kind == TAG_DONE && reply_tag.field[3:0] < 4'(HEADS)) begin
       release_mask[reply_tag.field[3:0]] = 1'b1;
@@ -301,7 +322,7 @@ module servo_solver
         end
         FETCH_STATUS: begin
           if (fetch_grant) begin
-            fetch_head <= lowest_waiting;
+            fetch_head <= chosen_head;
             fetch_taken <= 1'b0;
             status_received <= 1'b0;
             sweep_received <= 1'b0;
@@ -476,7 +497,7 @@ module servo_solver
       next_request.data = UPDATE_DONE_VALUE;
     end else if (fetch_grant) begin
       next_request.valid = 1'b1;
-      next_request.head = (fetch_state == FETCH_STATUS) ? lowest_waiting : fetch_head;
+      next_request.head = (fetch_state == FETCH_STATUS) ? chosen_head : fetch_head;
       next_request.index = fetch_index;
     end
   end

@@ -112,7 +112,7 @@ module tracking_head
 
   // run control
   assign pending = update_request | (|raise_delay);
-  assign busy = running | update_request;
+  assign busy = running | pending;
   assign stopped = ~running & ~pending;
   assign start = stopped & start_armed & (|line_enable);
   assign start_refused = stopped & start_armed & ~(|line_enable);
@@ -165,9 +165,10 @@ module tracking_head
       end else if (raise_delay[2]) begin
         stop_pending <= 1'b0;
       end
+      // the word of the hop that just ended can still be in flight at a hold or stop, so it must not reopen the input
       if (hold || stop) begin
         accepting <= 1'b0;
-      end else if (tune_strobe) begin
+      end else if (tune_strobe && !held && !stop_pending) begin
         accepting <= 1'b1;
       end
       if (hold) begin
@@ -343,7 +344,7 @@ module tracking_head
         end
         HEAD_STATUS_INDEX: begin
           access_error = write;
-          register_data = {8'd0, visited_finished, visited_current, 4'd0, held, current_bank, update_request, running};
+          register_data = {8'd0, visited_finished, visited_current, 4'd0, held, current_bank, pending, running};
         end
         HEAD_FLAGS_INDEX: begin
           access_error = 1'b0;
