@@ -67,11 +67,60 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 
+# A leaf net behind a clock gate would gate the macro too, so only leaf nets that reach the
+# clock port through buffers and inverters alone may take a macro's clock pins.
+proc gated_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match *clkp* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+set free_leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {![dict exists $free_leaves $net]} {
+    dict set free_leaves $net [expr {![gated_net $net]}]
+  }
+}
+
 foreach entry $macro_clocks {
   lassign $entry inst pins flops
   set counts {}
   foreach flop $flops {
-    dict incr counts [[$flop findITerm CLK] getNet]
+    set net [[$flop findITerm CLK] getNet]
+    if {[dict get $free_leaves $net]} {
+      dict incr counts $net
+    }
   }
   set leaf ""
   set best 0
@@ -80,6 +129,30 @@ foreach entry $macro_clocks {
       set leaf $net
       set best $count
     }
+  }
+
+  # every capture register is gated: take the nearest free leaf net
+  if {$leaf eq ""} {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set nearest ""
+    dict for {net free} $free_leaves {
+      if {!$free} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+          }
+        }
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    error "no ungated clock leaf net for [$inst getName]"
   }
   foreach iterm $pins {
     $iterm connect $leaf

@@ -113,7 +113,7 @@ set cts_max_sink_slew 0.25
 set slew_margin 45
 set cap_margin 20
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.15
 set hold_buffer_pattern {^hold[0-9]+$}
 set hold_buffer_limit 2.0
 

@@ -130,3 +130,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.47
+   * - :doc:`macro_clock_gating` HEADS = 6, ungated SRAM clocks, hold margin 0.15
+     - detailed route, extraction, fill, GDS
+     - +0.14
+     - 0
+     - -0.06
+     - none
+     - 0
+     - 1.42
