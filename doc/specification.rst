@@ -563,7 +563,7 @@ Clock gates are placed in ``line_state`` (one per line and bank), in the correla
 Floorplan
 =========
 
-The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of about 2:1 with its long edges north and south, and it is derived from the cell area of the first synthesis at 55% starting utilization.
+The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of about 2:1 with its long edges north and south, and it is derived from the cell area of the first synthesis. The north macro row sets the core width, and the logic band is sized at 55%, which gives 44.7% over the whole core less macros and halos. A three-row outline at 55% overall did not route (see the run record "Placement at HEADS = 6").
 Utilization is standard-cell area over core area less macros and their halos, and each head region has its own density budget as well as the global figure.
 Each head's logic is placed beside its weight RAM, its bins enter from the south edge and its tuning words leave at the north edge, the pass-through crosses from west to east, and the heads follow each other in ring order.
 
