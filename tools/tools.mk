@@ -3,9 +3,9 @@ EQCHECK ?= eqcheck
 EQCHECK_WALL_S ?= 3600
 
 SYNTH_SCRIPT := tools/synth.tcl
-EQCHECK_SCRIPT := tools/eqcheck.sh
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
-EQCHECK_TOOL := $(shell $(EQCHECK) --version)
+EQUIVALENCE_TOOL := $(shell $(EQCHECK) --version)
 
 tool_environment = TOP=$(TOP) HEADS=$(HEADS) THREADS=$(THREADS) CELL_LIB="$(CELL_LIB)" MACRO_LIBS="$(MACRO_LIBS)" \
 	TECH_LEF=$(TECH_LEF) RTL_FILES="$(RTL_FILES)" GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" \
@@ -22,7 +22,7 @@ endef
 
 # equivalence of $(EQ_NETLIST) to the RTL in $(EQ_DIR); EQ_MODE scan for a stitched netlist
 define check_equivalence
-	$(tool_environment) sh $(EQCHECK_SCRIPT) "$(EQ_DIR)" "$(EQ_NETLIST)" "$(EQ_STAGES)" "$(EQ_MODE)"
+	$(tool_environment) sh $(EQUIVALENCE_SCRIPT) "$(EQ_DIR)" "$(EQ_NETLIST)" "$(EQ_STAGES)" "$(EQ_MODE)"
 endef
 
 # every tool of the flow answers with its version
