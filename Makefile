@@ -17,8 +17,8 @@ RTL_FILES := $(shell python3 scripts/design_files.py files)
 
 include tools/tools.mk
 
-.PHONY: all tools-check synth eqcheck check-macro-inputs macro-views floorplan place cts route finish gds utilization check-floorplan hold-buffers early FORCE
-all: synth eqcheck check-macro-inputs place check-floorplan
+.PHONY: all tools-check synth equivalence check-macro-inputs macro-views floorplan place cts route finish gds utilization check-floorplan hold-buffers early FORCE
+all: synth equivalence check-macro-inputs place check-floorplan
 
 tools-check:
 	$(check_tools)
@@ -50,16 +50,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(synthesize)
 
 # equivalence of the synthesized netlist to the RTL
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_MODE ?= func
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
 	@python3 scripts/stage_inputs.py $@ design.json $(RTL_FILES) $(CELL_LIB) $(MACRO_LIBS) $(EQ_NETLIST) \
-		$(EQCHECK_SCRIPT) scripts/remove_output.py tools/tools.mk -- HEADS=$(HEADS) EQ_MODE=$(EQ_MODE) "$(EQCHECK_TOOL)"
+		$(EQUIVALENCE_SCRIPT) scripts/remove_output.py tools/tools.mk -- HEADS=$(HEADS) EQ_MODE=$(EQ_MODE) "$(EQUIVALENCE_TOOL)"
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -f $@
