@@ -37,6 +37,9 @@ source flow/scan_stitch.tcl
 # placement with timing
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# a buffer at every port, so that the outside load never sits on internal logic
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin 0.05
