@@ -138,3 +138,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42
+   * - :doc:`signoff_timing_first` HEADS = 6, port buffers
+     - routed, sign-off slack, clocks, electrical, routing, antenna
+     - -0.141 (shift), met in func
+     - not read
+     - -0.041
+     - none
+     - 0
+     - 1.43
