@@ -4,6 +4,7 @@ EQCHECK_WALL_S ?= 3600
 
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+SCAN_SHIFT_SCRIPT := tools/scan_shift.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
 EQUIVALENCE_TOOL := $(shell $(EQCHECK) --version)
 
@@ -40,7 +41,7 @@ LAYPNR ?= laypnr
 LAYOUT_THREADS := 8
 LAYOUT_TOOL := $(shell $(LAYPNR) --version)
 
-layout_environment = BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) MACRO_LIB_DIR=$(MACRO_DIR) HEADS=$(HEADS) \
+layout_environment = LAYOUT_HOOKS=tools/layout_hooks.tcl BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) MACRO_LIB_DIR=$(MACRO_DIR) HEADS=$(HEADS) \
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 # one layout stage, $(1), from flow/$(1).tcl; log in the stage folder
