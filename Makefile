@@ -165,4 +165,14 @@ EARLY_DIR := build/signoff/early
 early: $(call stage_db,place) $(MACRO_LEFS)
 	signoff run signoff/$(TOP).toml --early $(call stage_def,place) --out $(EARLY_DIR)
 
+# scan shift through every chain, by default of the final netlist
+SCAN_NETLIST ?= $(BUILD)/finish/$(TOP).v
+SCAN_DIR ?= build/scan_shift
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	TOP=$(TOP) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) bash $(SCAN_SHIFT_SCRIPT) $(SCAN_NETLIST) $(SCAN_DIR)
+
+$(BUILD)/finish/$(TOP).v: $(call stage_db,finish) ;
+
 FORCE:
