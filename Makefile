@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 scripts/design_files.py files)
 
 include tools/tools.mk
 
-.PHONY: all tools-check synth equivalence check-macro-inputs macro-views floorplan place cts route finish gds utilization check-floorplan hold-buffers early FORCE
+.PHONY: all tools-check synth equivalence check-macro-inputs macro-views floorplan place cts route eco finish gds utilization check-floorplan hold-buffers early FORCE
 all: synth equivalence check-macro-inputs place check-floorplan
 
 tools-check:
@@ -82,8 +82,8 @@ $(MACRO_CHECK_LOG): $(MACRO_CHECK_LOG:.log=.sha256)
 	tail -1 $@
 
 # layout stages, each rerun when the content of its inputs changes
-FLOW_SETTINGS := flow/settings.tcl flow/common.tcl flow/regions.tcl
-LAYOUT_STAGES := floorplan macros pins pdn scan_insert place cts route finish
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl flow/regions.tcl tools/layout_hooks.tcl
+LAYOUT_STAGES := floorplan macros pins pdn scan_insert place cts route eco finish
 stage_db = $(BUILD)/$(1)/$(TOP).odb
 stage_def = $(BUILD)/$(1)/$(TOP).def
 
@@ -91,6 +91,7 @@ floorplan: $(call stage_db,pdn)
 place: $(call stage_db,place)
 cts: $(call stage_db,cts)
 route: $(call stage_db,route)
+eco: $(call stage_db,eco)
 finish: $(call stage_db,finish)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(MACRO_LEFS) FORCE
@@ -118,8 +119,11 @@ $(BUILD)/cts/inputs.sha256: $(call stage_db,place) FORCE
 $(BUILD)/route/inputs.sha256: $(call stage_db,cts) FORCE
 	@python3 scripts/stage_inputs.py $@ $(call stage_db,cts) flow/route.tcl $(FLOW_SETTINGS)
 
-$(BUILD)/finish/inputs.sha256: $(call stage_db,route) FORCE
-	@python3 scripts/stage_inputs.py $@ $(call stage_db,route) flow/finish.tcl $(FLOW_SETTINGS)
+$(BUILD)/eco/inputs.sha256: $(call stage_db,route) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,route) flow/eco.tcl $(FLOW_SETTINGS)
+
+$(BUILD)/finish/inputs.sha256: $(call stage_db,eco) FORCE
+	@python3 scripts/stage_inputs.py $@ $(call stage_db,eco) flow/finish.tcl $(FLOW_SETTINGS)
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_db,$(stage)): $(BUILD)/$(stage)/inputs.sha256 ; $$(call run_layout_stage,$(stage))))
 
@@ -154,9 +158,9 @@ check-floorplan: $(call stage_db,place) $(UTILIZATION_REPORT)
 	$(call run_layout_check,scripts/check_floorplan.tcl,$(call stage_def,place),$(BUILD)/check_floorplan.log)
 	@tail -n 1 $(BUILD)/check_floorplan.log
 
-# hold buffers against standard-cell area in the routed design
-hold-buffers: $(call stage_db,route)
-	$(call run_layout_check,scripts/hold_buffer_share.tcl,$(call stage_def,route),$(BUILD)/hold_buffers.log)
+# hold buffers against standard-cell area in the routed design, after the repair on routed wires
+hold-buffers: $(call stage_db,eco)
+	$(call run_layout_check,scripts/hold_buffer_share.tcl,$(call stage_def,eco),$(BUILD)/hold_buffers.log)
 	@tail -n 1 $(BUILD)/hold_buffers.log
 
 # early sign-off on the placed design

@@ -61,3 +61,35 @@ proc row_gap {prefixes gaps} {
   set width [expr {max($bank_gap, ceil(double($pins) / $gaps) * $pin_pitch + 2 * $macro_halo)}]
   return [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 }
+
+# parasitics of the routed wires for both corners, each with its own rules
+proc extract_corners {label} {
+  global build_dir design rc_rules_slow rc_rules_fast
+  foreach corner {slow fast} rules [list $rc_rules_slow $rc_rules_fast] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build_dir/$label/${design}_$corner.spef
+    read_spef -corner $corner $build_dir/$label/${design}_$corner.spef
+  }
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# The layout tool may bring its own passes for the router's last markers and a check of the wires.
+# Without them, the markers of the detailed router are counted and the wires are left to sign-off.
+proc mend_routes {} {
+  set count 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    incr count [$category getMarkerCount]
+  }
+  return $count
+}
+
+proc check_routes {} {
+  puts "no wiring check in this layout tool"
+  return 0
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

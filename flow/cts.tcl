@@ -113,52 +113,79 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each macro clock pin gets its own buffer beside it, fed from the net above the nearest free leaf.
+# Hung on a leaf net, the pins pulled wires of up to 1.4 mm onto the registers' leaves, whose clock
+# slew then reached 370 ps at the typical corner; the tree is balanced, so the net above any leaf
+# arrives within its skew of the registers that capture the read data.
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry inst pins flops
-  set counts {}
-  foreach flop $flops {
-    set net [[$flop findITerm CLK] getNet]
-    if {[dict get $free_leaves $net]} {
-      dict incr counts $net
-    }
-  }
-  set leaf ""
-  set best 0
-  dict for {net count} $counts {
-    if {$count > $best} {
-      set leaf $net
-      set best $count
-    }
-  }
+  set box [$inst getBBox]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
 
-  # every capture register is gated: take the nearest free leaf net
-  if {$leaf eq ""} {
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    # nearest free leaf, by its driver
     set nearest ""
+    set leaf ""
     dict for {net free} $free_leaves {
       if {!$free} {
         continue
       }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [$iterm getAvgXY] found x y
+      foreach leaf_iterm [$net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+          lassign [$leaf_iterm getAvgXY] found x y
           set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
           if {$nearest eq "" || $distance < $nearest} {
             set nearest $distance
-            set leaf $net
+            set leaf $leaf_iterm
           }
         }
       }
     }
+    if {$leaf eq ""} {
+      error "no ungated clock leaf net for [$inst getName]"
+    }
+    set parent ""
+    foreach input [[$leaf getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+
+    # beside the pin, outside the halo: below or above an inner pin, to the side of an outer one
+    set halo [dbu [expr {$macro_halo + 2.0}]]
+    if {$pin_y > [$box yMin] && $pin_y < [$box yMax]} {
+      set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+      set y $pin_y
+    } elseif {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+      set x $pin_x
+      set y [expr {[$box yMin] - $halo}]
+    } else {
+      set x $pin_x
+      set y [expr {[$box yMax] + $halo}]
+    }
+    if {$y <= [$core yMin] || $y >= [$core yMax]} {
+      set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $halo : [$box xMax] + $halo}]
+      set y [expr {min(max($pin_y, [$core yMin] + $halo), [$core yMax] - $halo)}]
+    }
+
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    incr macro_buffers
+    puts "macro pin [$inst getName]/[[$iterm getMTerm] getName] buffered from [$parent getName], [format %.0f [microns $nearest]] um from its leaf"
   }
-  if {$leaf eq ""} {
-    error "no ungated clock leaf net for [$inst getName]"
-  }
-  foreach iterm $pins {
-    $iterm connect $leaf
-  }
-  puts "macro [$inst getName] clocked from [$leaf getName], beside $best of [llength $flops] capture registers"
 }
+global_connect
+detailed_placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 set ::clock_tree_built 1
-load_corners route
+load_corners eco
 set_propagated_clock [all_clocks]
 
 # filler in every gap of the rows

@@ -40,19 +40,15 @@ detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter $route_roun
 # antennas that the detailed routes left, and the routes of the repair
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter $route_rounds -verbose 1
-set markers [finish_route]
+set markers [mend_routes]
 check_antennas -report_file $build_dir/route/antenna.rpt
-check_wiring
+check_routes
 puts "router markers left: $markers"
 
 # The database is written before extraction, which drops the router's patches.
 save_stage route
 
-extract_parasitics -ext_model_file $rc_rules
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+extract_corners route
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators

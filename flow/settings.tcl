@@ -110,6 +110,7 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # clock tree and repairs behind it
 set cts_max_skew 0.20
 set cts_max_sink_slew 0.25
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set slew_margin 45
 set cap_margin 20
 set setup_margin 0.05
@@ -120,7 +121,12 @@ set hold_buffer_limit 2.0
 # routing
 set antenna_margin 30
 set route_rounds 16
-set rc_rules $platform_dir/rcx_patterns.rules
+# extraction rules of the kit, maximum for the slow corner and minimum for the fast
+set rc_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# repair on the routed wires
+set eco_hold_margin 0.05
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
