@@ -146,3 +146,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.43
+   * - :doc:`signoff_timing_closed` HEADS = 6, macro clock buffers, repair on routed wires, shift-mode reset bound
+     - routed, sign-off slack, clocks, electrical, routing, antenna
+     - +0.503
+     - 0
+     - +0.131
+     - none
+     - 0
+     - 1.42
