@@ -179,4 +179,29 @@ scan-shift: $(SCAN_NETLIST)
 
 $(BUILD)/finish/$(TOP).v: $(call stage_db,finish) ;
 
+# four-state simulation of the RTL from reset, with no unknown control output
+.PHONY: reset-check
+reset-check:
+	PDK_ROOT=$(PDK_ROOT) bash $(RESET_CHECK_SCRIPT) 1
+
+# the routed scan netlist against the RTL
+.PHONY: routed-equivalence
+routed-equivalence: $(BUILD)/finish/$(TOP).v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/finish/$(TOP).v EQ_MODE=scan EQ_STAGES=
+
+# The whole sign-off: the flow to GDS, the project's own checks and the sign-off command. Every part
+# runs even after a failure, and the target fails if any part did.
+SIGNOFF_DIR := build/signoff/$(TOP)
+OWN_CHECKS := check-macro-inputs utilization check-floorplan hold-buffers scan-shift reset-check routed-equivalence
+
+.PHONY: signoff
+signoff: finish gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
 FORCE:
