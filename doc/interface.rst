@@ -234,6 +234,9 @@ APB
 ---
 
 The bridge is an APB4 slave. Every access takes wait states while its target is reached across the clock boundary.
+An access starts on ``apb_psel`` alone, and ``apb_penable`` is not read. APB4 raises ``apb_penable`` in the cycle
+after the setup phase in every transfer, so the bridge's own state gives the phase, and an access whose setup
+phase fell in an APB reset still completes after it.
 An access completes with ``apb_pslverr`` high, no effect and zero read data when:
 
 * ``apb_paddr[1:0]`` is not zero, or the address is not mapped below, or a head number is ``HEADS`` or more,

@@ -98,6 +98,11 @@ output_ns = [0.0, 10.0]
 name = ["head[*].unit.weights.macro/addr0[*]", "head[*].unit.weights.macro/wmask0[*]", "head[*].unit.weights.macro/addr1[*]", "pinv_table[*].bank.memory/addr0[*]", "pinv_table[*].bank.memory/wmask0[*]", "pinv_table[*].bank.memory/addr1[*]", "snapshot_table[*].bank.memory/addr0[*]", "snapshot_table[*].bank.memory/wmask0[*]", "snapshot_table[*].bank.memory/addr1[*]"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130hd cell meets"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB bridge starts an access on apb_psel alone and tracks the phase itself, as the interface's APB section states"
+
 # clock-domain crossings, all in the APB bridge and the reset distribution
 [[crossing]]
 scheme = "synchroniser"
