@@ -179,6 +179,11 @@ scan-shift: $(SCAN_NETLIST)
 
 $(BUILD)/finish/$(TOP).v: $(call stage_db,finish) ;
 
+# IR-drop feed points for sign-off, written from the final DEF and committed
+.PHONY: power-sources
+power-sources: $(call stage_db,finish)
+	python3 scripts/power_sources.py $(call stage_def,finish) signoff/$(TOP).sources.toml
+
 # four-state simulation of the RTL from reset, with no unknown control output
 .PHONY: reset-check
 reset-check:

@@ -1,4 +1,4 @@
-include = "signoff/tracking_engine.limits.toml"
+include = ["signoff/tracking_engine.limits.toml", "signoff/tracking_engine.sources.toml"]
 design = "design.json"
 
 [files]
