@@ -179,6 +179,16 @@ scan-shift: $(SCAN_NETLIST)
 
 $(BUILD)/finish/$(TOP).v: $(call stage_db,finish) ;
 
+# pictures of the placed and the routed design for the documents
+PICTURE_LEFS = $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+.PHONY: pictures
+pictures: $(call stage_db,place) $(call stage_db,finish)
+	klayout -zz -r scripts/layout_picture.py -rd lefs="$(PICTURE_LEFS)" -rd layout=$(call stage_def,place) \
+		-rd picture=doc/layout_placed.png -rd width=1000 -rd height=470
+	klayout -zz -r scripts/layout_picture.py -rd lefs="$(PICTURE_LEFS)" -rd layout=$(call stage_def,finish) \
+		-rd picture=doc/layout_routed.png -rd width=1200 -rd height=560 -rd routing=1
+
 # IR-drop feed points for sign-off, written from the final DEF and committed
 .PHONY: power-sources
 power-sources: $(call stage_db,finish)

@@ -6,8 +6,10 @@ config.lef_files = lefs.split()
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.produce_placement_blockages = False
-config.produce_routing = False
-config.produce_special_routing = False
+# wires only where asked for, since a routed DEF takes minutes to draw
+wires = globals().get("routing", "0") == "1"
+config.produce_routing = wires
+config.produce_special_routing = wires
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
