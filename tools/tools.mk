@@ -6,6 +6,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 SCAN_SHIFT_SCRIPT := tools/scan_shift.sh
 RESET_CHECK_SCRIPT := tools/reset_xcheck.sh
+BENCH_SCRIPT := tools/bench.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
 EQUIVALENCE_TOOL := $(shell $(EQCHECK) --version)
 
