@@ -199,6 +199,13 @@ power-sources: $(call stage_db,finish)
 reset-check:
 	PDK_ROOT=$(PDK_ROOT) bash $(RESET_CHECK_SCRIPT) 1
 
+# every run of the testbench in the four-state simulator
+BENCH_DIR := build/testbench
+
+.PHONY: bench
+bench:
+	PDK_ROOT=$(PDK_ROOT) bash $(BENCH_SCRIPT) $(BENCH_DIR)
+
 # the routed scan netlist against the RTL
 .PHONY: routed-equivalence
 routed-equivalence: $(BUILD)/finish/$(TOP).v

@@ -152,15 +152,17 @@ module tracking_engine_tb;
   int core_settle = 0;
 
   // tuning word checks
-  longint due_cycle [HEADS][$];
-  int due_kind [HEADS][$];
+  // per-head queues are dynamic arrays, because Verilator loses entries
+  // pushed into a fixed-size array of queues at a variable index
+  longint due_cycle [][$];
+  int due_kind [][$];
   bit due_reported [HEADS];
   logic [31:0] last_word [HEADS];
   bit word_known [HEADS];
   longint start_deadline [HEADS];
   longint release_cycle [HEADS];
-  longint hold_start [HEADS][$];
-  longint hold_end [HEADS][$];
+  longint hold_start [][$];
+  longint hold_end [][$];
   int worst_hop = -1;
   logic [HEADS-1:0] run_bits = 0;
 
@@ -269,14 +271,9 @@ module tracking_engine_tb;
       fail($sformatf("head %0d: tuning word %h with no hop", h, word_of(h)));
       return;
     end
-    expected = model.head[h].expected_words[0];
-    model.head[h].expected_words.delete(0);
-    // read the front, then drop it, because Verilator returned zero from
-    // pop_front on these queues
-    due = due_cycle[h][0];
-    kind = due_kind[h][0];
-    due_cycle[h].delete(0);
-    due_kind[h].delete(0);
+    expected = model.head[h].expected_words.pop_front();
+    due = due_cycle[h].pop_front();
+    kind = due_kind[h].pop_front();
     reported = due_reported[h];
     due_reported[h] = 0;
     if (word_of(h) != expected) begin
@@ -695,11 +692,16 @@ module tracking_engine_tb;
     started = 0;
     wait_stop_window(run_bits & ~bits);
     for (int h = 0; h < HEADS; h++) begin
-      if (bits[h] && !run_bits[h]) feed[h] = 0;
-      if (bits[h] && !run_bits[h] && model.head[h].start(cycle)) begin
-        started[h] = 1;
-        push_due(h, cycle, START);
-        start_deadline[h] = -1;
+      // set again before the stopping boundary, the head goes on
+      if (bits[h] && !run_bits[h] && model.head[h].running()) begin
+        model.head[h].stop_requested = 0;
+      end else if (bits[h] && !run_bits[h]) begin
+        feed[h] = 0;
+        if (model.head[h].start(cycle)) begin
+          started[h] = 1;
+          push_due(h, cycle, START);
+          start_deadline[h] = -1;
+        end
       end
       if (!bits[h] && run_bits[h] && model.head[h].running()) model.head[h].stop_requested = 1;
     end
@@ -728,8 +730,11 @@ module tracking_engine_tb;
   endtask
 
   task automatic start_heads(logic [HEADS-1:0] heads);
+    logic [31:0] running;
     set_run(run_bits | heads);
     start_feeding(heads);
+    host_read(HEAD_RUNNING, running);
+    if ((running[HEADS-1:0] & heads) != heads) fail($sformatf("HEAD_RUNNING %h after starting %h", running, heads));
   endtask
 
   task automatic wait_sweeps(int h, int count);
@@ -829,6 +834,14 @@ module tracking_engine_tb;
     end
   endtask
 
+  task automatic check_all_sums(logic [HEADS-1:0] heads);
+    for (int h = 0; h < HEADS; h++) begin
+      if (heads[h]) begin
+        for (int j = 0; j < LINES; j++) check_sums(h, j);
+      end
+    end
+  endtask
+
   task automatic check_stream_counts();
     int unsigned skipped;
     host_check(RECORDS_SENT, beats_seen, "RECORDS_SENT");
@@ -882,6 +895,10 @@ module tracking_engine_tb;
   initial begin
     int seed;
     model = new(HEADS);
+    due_cycle = new[HEADS];
+    due_kind = new[HEADS];
+    hold_start = new[HEADS];
+    hold_end = new[HEADS];
     clear_front_ends();
     for (int h = 0; h < HEADS; h++) begin
       dwell[h] = 8;

@@ -227,15 +227,22 @@
   endtask
 
   // weight writes against prefetches, reads during services, table loads
+  // three-bin dwells over 20 offsets keep a sweep longer than a busy period
+  localparam int TRAFFIC_OFFSETS = 20;
+
   task automatic test_tables();
     logic [HEADS-1:0] heads;
     int list [] = '{0, MIDDLE, FAR};
     logic [31:0] data;
-    watchdog_us = 1500.0;
+    watchdog_us = 2000.0;
     heads = mask_of('{0, 1, MIDDLE, FAR - 1, FAR});
     set_gains(16'h1000, 16'h0400);
     setup_heads(heads, 8'hFF, 3, 36);
     start_heads(heads);
+
+    // RUN cleared and set again before the boundary, so no head stops or starts again
+    set_run(0);
+    set_run(heads);
 
     // a write to the word of one of the next hops zeroes that dwell, whichever value it reads
     for (int n = 0; n < 30; n++) begin
@@ -291,6 +298,29 @@
     check_heads(heads, 0);
     check_lines(0);
     check_lines(FAR);
+    check_all_sums(heads);
+    check_stream_counts();
+
+    // weight accesses of every head meet a prefetch in one cycle of three
+    setup_heads('1, 8'hFF, TRAFFIC_OFFSETS - 1, 3);
+    start_heads('1);
+    for (int n = 0; n < 8; n++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        int line;
+        int offset;
+        line = $urandom_range(LINES - 1);
+        offset = $urandom_range(OFFSETS - 1, TRAFFIC_OFFSETS);
+        data = $urandom();
+        host_write(weight_address(h, line, offset), data);
+        host_check(weight_address(h, line, offset), data, $sformatf("head %0d weight written while running", h));
+        line = $urandom_range(LINES - 1);
+        offset = $urandom_range(TRAFFIC_OFFSETS - 1);
+        host_check(weight_address(h, line, offset), model.head[h].weights[OFFSETS * line + offset],
+                   $sformatf("head %0d weight in use", h));
+      end
+    end
+    finish_heads('1);
+    check_heads('1, 1);
     check_stream_counts();
   endtask
 
@@ -385,6 +415,7 @@
     check_snapshot(bank, 1, RECORD_WORDS);
     finish_heads(heads);
     check_heads(heads, 1);
+    check_all_sums(heads);
     check_stream_counts();
   endtask
 
@@ -440,7 +471,7 @@
   task automatic test_overrun();
     logic [HEADS-1:0] heads;
     watchdog_us = 800.0;
-    heads = mask_of('{0, MIDDLE, FAR});
+    heads = '1;
     set_gains(16'h2000, 16'h0800);
     setup_heads(heads, 8'h20, 0, 8);
 
@@ -456,7 +487,7 @@
     overrun_phase(mask_of('{FAR}), 2);
     check_stream_counts();
 
-    // three heads overrunning, the lowest number served first
+    // every head overrunning
     overrun_phase(heads, 8);
     check_stream_counts();
   endtask
@@ -539,6 +570,7 @@
     wait_sweeps(1, model.head[1].sweep_count + 2);
     finish_heads(heads);
     check_heads(heads, 1);
+    check_all_sums(heads);
 
     // integrator saturation both ways
     set_gains(16'h7FFF, 16'h7FFF);
@@ -636,6 +668,7 @@
     wait_sweeps(3, model.head[3].sweep_count + 2);
     finish_heads(heads);
     check_heads(heads, 1);
+    check_all_sums(heads);
     check_stream_counts();
   endtask
 
