@@ -246,8 +246,12 @@ Clock structure
 The core clock enters on the west edge at the band's middle, and the tree builder grows the tree from
 that pin over the band, with a skew limit of 0.20 ns and a sink slew aim of 0.25 ns at the slow corner.
 The SRAMs give read data after the falling edge, so their clock pins are taken off the clock net before
-the tree is built. Afterwards each macro's ``clk0`` and ``clk1`` join the leaf net that clocks most of
-the registers that capture its read data, so the macro and those registers share one clock arrival.
+the tree is built. Afterwards each macro clock pin gets its own ``clkbuf_4`` beside it, outside the halo,
+fed from the net above the nearest ungated leaf. The tree is balanced, so that net arrives within the
+tree's skew of the registers that capture the read data. The two pins of a macro lie at opposite
+corners, so hanging them on a register leaf would pull up to 1.4 mm of wire onto it (run record "Timing
+of the routed layout closed at sign-off"). Port 1 of every macro is unused, but its clock stays
+connected, since a tied clock pin would leave the macro unclocked in the timer.
 ``pclk`` serves only the bridge at the west end and gets a small tree of its own.
 
 .. list-table::
@@ -275,7 +279,9 @@ the registers that capture its read data, so the macro and those registers share
 
 After the tree the port budgets are read again, so that they count from the mean clock arrival, and
 setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a
-hold margin of 0.05 ns. Slews are repaired to 45% inside the 1.5 ns limit (0.83 ns), so that the
+hold margin of 0.15 ns on estimated wires. After detailed routing, a repair stage extracts the wires with
+the kit's maximum and minimum rules and repairs hold again to 0.05 ns, because the estimates had put the
+bin input registers 0.2 ns too high. Slews are repaired to 45% inside the 1.5 ns limit (0.83 ns), so that the
 screened grade's 0.9 ns needs few changes.
 
 Scan
