@@ -154,3 +154,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42
+   * - :doc:`signoff_full` HEADS = 6, whole sign-off
+     - sign-off, every check: SIGNOFF PASS
+     - +0.503
+     - 0
+     - +0.131
+     - none
+     - 0
+     - 1.42

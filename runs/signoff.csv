@@ -1,0 +1,18 @@
+name,figure,value
+tracking_engine,bench_bin_rate_permille,1000
+tracking_engine,bench_hop_cycles,4
+tracking_engine,bench_passthrough_cycles,2
+tracking_engine,bench_solve_cycles,374
+tracking_engine,cell_area_um2,1.41781e+06
+tracking_engine,core_area_um2,5.36055e+06
+tracking_engine,die_area_um2,5.47136e+06
+tracking_engine,excepted_endpoints,7018
+tracking_engine,exceptions,16
+tracking_engine,hold_slack_ns,0.131377
+tracking_engine,max_delays_ns,39.615
+tracking_engine,period_ns,9.615
+tracking_engine,power_mw,195.609
+tracking_engine,setup_slack_ns,0.50291
+tracking_engine,synth_cells,88775
+tracking_engine,timed_endpoints,133430
+tracking_engine,wire_length_um,7.838e+06
