@@ -154,6 +154,14 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42
+   * - :doc:`bench_mutants` bench under Verilator, mutants, coverage
+     - RTL sign-off checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - :doc:`signoff_full` HEADS = 6, whole sign-off
      - sign-off, every check: SIGNOFF PASS
      - +0.503
