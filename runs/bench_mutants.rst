@@ -44,7 +44,7 @@ overrun run ends with every head overrunning.
      - not run
      - 99.2% and 97.4%, no exclusion
 
-Two mutants are left. One is set aside by the sign-off command. The other holds a weight RAM's deferral
-(``weight_ram.sv``, line 44) and shows only with two prefetches one cycle apart or two chain accesses to one
-RAM within two cycles, which the minimum dwell of two bins and one APB access at a time rule out. The
+Three survivors are left in the whole sign-off run, two in the
+solver and one deferral in a weight RAM, each with the reason given in the record "First whole sign-off:
+PASS", where no input that the specification allows reaches them. None of the three is proved. The
 uncovered lines are listed in the record "First whole sign-off: PASS".

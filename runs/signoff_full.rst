@@ -81,9 +81,13 @@ The SRAMs have typical timing views only, so every path through a macro is an es
 and their power is what the Liberty and the 5 mW a macro of the specification give. The power run has no
 cell delays, so glitch power is not counted. The rtl check proves all but 60 of 86,590 compare points; those
 60 (bits of the solver's byte products) rest on 20,000 random cycles. The crossing check did not search the
-shift mode, and lists the test-mode reset bypass with its reason without verifying it. The mutants left
-are two: one set aside by the command, and a deferral in a weight RAM that needs two prefetches one cycle
-apart, which the specification's minimum dwell of two bins and one APB access at a time rule out. The
+shift mode, and lists the test-mode reset bypass with its reason without verifying it. Three mutants survive, and a fourth was set aside by
+the command (an SRAM address bit inverted at every access). In the solver, a constant bit of the fetch
+state's compare (``servo_solver.sv``, line 338) and the solve-step term of ``line_consumed`` (line 710)
+change nothing that the bench can see, because ``fetch_line`` is 0 whenever the fetch enters its wait and no
+solve step carries a second word; neither is proved. In a weight RAM, a deferral held on (``weight_ram.sv``,
+line 44) shows only with two prefetches one cycle apart or two chain accesses to one RAM within two cycles,
+which the minimum dwell of two bins and one APB access at a time rule out. The
 uncovered lines are the ``test_mode`` arms of the reset bypass, dwell saturation above 65,000 bins,
 solve-result saturation, the solver's wait for the stream and two register-map defaults.
 
