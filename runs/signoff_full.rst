@@ -95,3 +95,7 @@ The project's own checks ran in a clean clone under ``.ci/run`` on the same flow
 utilization, floorplan and scan targets, hold-buffer share 0.43%, scan shift through 17 chains, four-state
 reset, routed equivalence), and all passed. Utilization at placement start stays at 44.7% against 55%, as
 signoff/pending lists.
+
+``make signoff`` was then run once end to end on the same build, with the flow's stages up to date. Every
+own check passed, and the sign-off command gave ``SIGNOFF PASS tracking_engine: 30 passed``, with
+``record`` comparing the run's 19 figures to runs/signoff.csv and finding them within 2%.
