@@ -1,5 +1,6 @@
 kind = "block"
 kit = "sky130hd"
+# ceiling for the size check: twice the planned size of about 90,000 cells
 cells = 180000
 
 [limits]
@@ -66,9 +67,11 @@ modes = ["func"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# 55% starting utilization at HEADS = 6: 1,257,562 um2 of cells at placement start over 0.55,
+# plus ten macros with 5 um halos (2,572,150 um2), plus a 10 um die margin at about 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 4960000
 
 [[goal]]
 figure = "bench_solve_cycles"
