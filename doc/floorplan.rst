@@ -5,27 +5,26 @@ Floorplan
 The tracking engine is one flat block on sky130hd. All ten SRAM macros stand in two rows along the long
 edges: the north row holds the larger half of the weight RAMs with pseudo-inverse bank 0 and snapshot
 bank 0, and the south row holds the other weight RAMs with bank 1 of each pair. The logic fills one band
-between the rows. Every head's RAM faces the band with its port 0 edge, the pseudo-inverse banks face the
-shared unit in the middle of the band, and the snapshot banks stand at the east end next to the result
-stream. Tuning words leave through the gaps of the north row and count bins arrive through the gaps of
-the south row. The flow derives every position from the head count of the netlist (6 to 11). The figures
-below are for HEADS = 6 (88,695 cells from synthesis).
+between the rows. Every macro faces the band with its port 0 edge, and within a row the macros are
+mirrored in pairs, so that each gap between macros serves the port 0 side pins of the two macros beside
+it and the other macros abut at their halos. Tuning words leave through the gaps of the north row and
+count bins arrive through the gaps of the south row. The flow derives every position from the head count
+of the netlist (6 to 11). The figures below are for HEADS = 6 (88,775 cells from synthesis) and come
+from the run "Outline at 55% starting utilization".
 
 .. image:: layout_placed.png
    :width: 100%
 
-The picture shows the placed design of the run "Placement at HEADS = 6", with a tie cell for every
-tied pin.
+The picture shows the placed design of that run, with a tie cell for every tied pin.
 
 Outline
 =======
 
-The core width is set by the north row and its height by the band. The north row holds
-ceil(HEADS / 2) weight RAMs (683.10 x 416.54 um) and two table banks (479.78 x 397.50 um), each with a
-gap on its west side. The gaps share the tuning-word pins, so a gap is wide enough for its share of
-them at the 1.84 um pin pitch, plus both halos, and never narrower than 60 um. The band is sized so that
-the standard cells fill 55% of it, less the two end strips of 100 um. The top and bottom rows of macros
-each take a macro height, a 5 um halo and up to one 6.9 um routing-grid step.
+The core area is the standard-cell area at 55% plus the macros and their halos. The core width is set
+by the longer macro row, and the height follows from the area, rounded down to whole cell rows. A row
+of n macros has (n + 1) / 2 gaps, rounded down, plus one when n is even, and n / 2 abutments of two
+halos. A gap is wide enough for the pins of the two heads that share it, placed on met2 and met4 in turn
+at 0.92 um (1.84 um on each layer), plus both halos, and never narrower than 60 um.
 
 .. list-table::
    :header-rows: 1
@@ -34,117 +33,124 @@ each take a macro height, a 5 um halo and up to one 6.9 um routing-grid step.
    * - item (HEADS = 6)
      - value
    * - standard cells, scan flops at their scan size
-     - 1,257,562 um2
-   * - north row gap: 198 pins over 5 gaps at 1.84 um, plus 2 x 5 um
-     - 83.72 um
-   * - south row gap: 60 pins over 5 gaps
-     - 60.00 um
-   * - north row: 3 x 683.10 + 2 x 479.78 + 5 x 83.72
-     - 3,427.46 um
-   * - band height: 1,257,562 / 0.55 / (3,427.46 - 2 x 100)
-     - 708.44 um
-   * - core: band plus 2 x (416.54 + 5 + 6.9), whole rows
-     - 3,427.46 x 1,566.72 um (5.370 mm2)
+     - 1,259,792 um2
+   * - macros; halos of 5 um
+     - 2,470,081 um2; 102,070 um2
+   * - core area: cells / 0.55 + macros + halos
+     - 4,862,682 um2
+   * - north row gap: 66 pins at 0.92 um, plus 2 x 5 um
+     - 70.84 um
+   * - north row: 3 x 683.10 + 2 x 479.78 + 3 x 70.84 + 2 x 10
+     - 3,241.38 um
+   * - south row, with gaps of 60 um for 20 bin pins each
+     - 3,209.64 um
+   * - core: north row width, height rounded down to 551 rows
+     - 3,241.62 x 1,498.72 um (4.858 mm2)
    * - die, with a 10.12 um margin
-     - 3,447.70 x 1,586.96 um (5.471 mm2)
+     - 3,261.86 x 1,518.96 um (4.955 mm2), aspect 2.15
    * - band as placed, between the row halos
-     - 433.60 to 1,152.46 um
+     - 433.60 to 1,083.46 um (649.86 um)
+   * - cells over the band
+     - 59.8%
    * - utilization at placement start (cells over core less macros and halos)
-     - 44.7%
+     - 54.8%
 
-A 2:1 core at 55% global utilization would be 3,117 um wide and could not hold the north row. The row
-therefore sets the width, and the height follows from the band at 55%. The global figure is lower than
-55% because the row gaps and end strips are kept for routes and the band takes only the cells. At 55% of
-the band the design routes globally with no overflow (see the run record), while the three-row plan at
-55% global utilization did not route. The same rule gives about 6.8 mm2 at HEADS = 8. From HEADS = 9 on,
-the north row alone is about 5,000 um long and the die passes the 7 mm2 of the requirements, so the
-flow builds it but it is over the limit. Only HEADS = 6 has been run.
+A 2:1 core of the same area would be 3,118 um wide and could not hold a row. The utilization script reads
+54.8% rather than 55% because the halos of macros flush with the core's north, south and east edges lie
+partly outside the core, which adds about 22,000 um2 of free area. The spare width of the shorter south
+row goes to its gaps, so both rows have 70.84 um gaps. Of the free area, 91.6% lies in the band and the
+rest in the row gaps and above the shorter table banks.
+
+Earlier outlines of the same netlist are kept in the run records: two rows with a gap west of every
+macro and 1.84 um pins on met2 alone (5.471 mm2, 44.7%, band at 54%), and three rows at 55% overall,
+which overflowed global routing.
 
 Macro placement
 ===============
 
 Each row runs from west to east: the weight RAMs of the heads west of the shared slot, the
-pseudo-inverse bank over the slot, the other weight RAMs, and the snapshot bank flush with the east core
-edge. Each macro aims at the middle of the area that it serves, and the row is then packed to its gap,
-so at HEADS = 6 both rows are packed from the west edge. The north row is R0 with its top edge at the
-core top, and the south row is MX with its bottom edge at the core bottom, so port 0 (bottom edge and
-lower left edge in R0) faces the band in both rows. Every top edge lies 0.8 um above a multiple of
-6.9 um. Port 0's left-edge pins (``csb0``, ``web0``, ``clk0`` and the upper address bits) face the gap
-west of their macro, which is why no macro stands flush with the west core edge.
+pseudo-inverse bank, the other weight RAMs, and the snapshot bank flush with the east core edge. The
+macros are packed from the west with a gap before the first. Even positions keep port 0's side pins on
+the west (R0 in the north row, MX in the south) and odd positions turn them east (MY and R180), so a gap
+lies west of every even macro and east of an odd last one, and an odd macro abuts the next at 10 um.
+All four orientations keep the met4 supply bars vertical, so every met5 strap crosses them. The north
+row's top edge and the south row's top edge lie 0.8 um above a multiple of 6.9 um.
 
 The heads follow the state chain's ring, which starts and ends at the shared unit: west along the north
 half of the band from the shared slot, east along the south half, then back west in the north half.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 12 24 24
+   :widths: 26 16 12 26
 
    * - macro
      - row position
      - orientation
      - lower left corner (um)
-     - head area (um)
-   * - head 0 weights
-     - north 2 of 5
-     - R0
-     - (860.66, 1157.46)
-     - 1,036.78 to 1,963.44, north half
    * - head 1 weights
      - north 1 of 5
      - R0
-     - (93.84, 1157.46)
-     - 110.12 to 1,036.78, north half
+     - (80.96, 1088.46)
+   * - head 0 weights
+     - north 2 of 5
+     - MY
+     - (774.18, 1088.46)
+   * - pseudo-inverse 0
+     - north 3 of 5
+     - R0
+     - (1,528.12, 1107.50)
+   * - head 5 weights
+     - north 4 of 5
+     - MY
+     - (2,018.02, 1088.46)
+   * - snapshot 0
+     - north 5 of 5
+     - R0
+     - (2,771.96, 1107.50)
    * - head 2 weights
      - south 1 of 5
      - MX
-     - (187.68, 12.06)
-     - 110.12 to 1,036.78, south half
+     - (80.96, 12.06)
    * - head 3 weights
      - south 2 of 5
+     - R180
+     - (774.18, 12.06)
+   * - pseudo-inverse 1
+     - south 3 of 5
      - MX
-     - (931.04, 12.06)
-     - 1,036.78 to 1,963.44, south half
+     - (1,528.12, 17.30)
    * - head 4 weights
      - south 4 of 5
+     - R180
+     - (2,018.02, 12.06)
+   * - snapshot 1
+     - south 5 of 5
      - MX
-     - (2,214.44, 12.06)
-     - 2,410.92 to 3,337.58, south half
-   * - head 5 weights
-     - north 4 of 5
-     - R0
-     - (2,190.98, 1157.46)
-     - 2,410.92 to 3,337.58, north half
-   * - pseudo-inverse 0, 1
-     - north 3, south 3
-     - R0, MX
-     - (1,627.48, 1176.50), (1,674.40, 17.30)
-     - shared slot 1,963.44 to 2,410.92
-   * - snapshot 0, 1
-     - north 5, south 5
-     - R0, MX
-     - (2,957.80, 1176.50), (2,957.80, 17.30)
-     - east strip
+     - (2,771.96, 17.30)
 
-The macros keep R0 or MX, so their met4 supply bars stay vertical and every met5 strap crosses them. The
-gap west of every macro carries a soft placement blockage from the band's edge to the core edge, so
-that the routes to the port 0 pins and to the pins on the die edge find free tracks.
+Every gap carries a soft placement blockage from the band's edge to the core edge, so that the routes to
+the side pins and to the pins on the die edge find free tracks. Between abutted macros the port 1 pins
+face each other. They are tied, and their ties sit in the band. The port 1 clock pins of abutted macros
+lie next to the neighbour, so their buffers stand at the band's edge below the macro (see "Clock
+structure").
 
 Band and head areas
 ===================
 
 The band is split at the height that gives each half the same area per head, three heads in each half at
 HEADS = 6. Half of each row's heads (rounded up) lie west of the shared slot. The slot spans both halves
-and its width is the band width times the share of cells that belong to no head (13.9%, 447.47 um), so
-the slot and the head areas start at one density. Strips of 100 um at both ends of the band hold the
-pass-through stages in their top third, beside the ``raw_in`` and ``raw_out`` pins, and leave the rest
-for the bridge, the stream and the port cells.
+and its width is the band width times the share of cells that belong to no head (13.8%, 440.37 um), so
+the slot and the head areas start at one density. The end strips hold the pass-through stages in their
+top third at the head regions' density budget of 62%, but are at least 30 um wide. The stages take
+5,497 um2, so the strips are 30.36 um, and the rest of each strip is open to the bridge, the stream and
+the port cells.
 
 Synthesis keeps the hierarchy only in register names. Each head's registers are found by name, and the
 logic between registers is given to the head to which at least two thirds of its neighbours on nets of up
-to 24 pins belong, over six rounds. The head areas are stored as empty regions: they set the RAM
-positions and carry the density budget, but they hold no cells, because a region with cells is closed
-to every other cell, the clock tree and repair buffers included. Placement is free within the band,
-and only the pass-through stages are held to their regions.
+to 24 pins belong, over six rounds. The head areas are stored as empty regions: they carry the density
+budget, but they hold no cells, because a region with cells is closed to every other cell, the clock
+tree and repair buffers included. Placement is free within the band, and only the pass-through stages
+are held to their regions.
 
 Every head area is budgeted at 62% at placement start.
 
@@ -157,31 +163,32 @@ Every head area is budgeted at 62% at placement start.
      - cells (um2)
      - density
    * - 0
-     - 333,070
-     - 180,237
-     - 54.1%
+     - 296,827
+     - 180,836
+     - 60.9%
    * - 1
-     - 333,070
-     - 180,004
-     - 54.0%
+     - 296,827
+     - 179,731
+     - 60.6%
    * - 2
-     - 333,070
-     - 180,781
-     - 54.3%
+     - 296,827
+     - 181,223
+     - 61.1%
    * - 3
-     - 333,070
-     - 181,838
-     - 54.6%
+     - 296,827
+     - 181,981
+     - 61.3%
    * - 4
-     - 333,070
-     - 180,330
-     - 54.1%
+     - 296,827
+     - 179,938
+     - 60.6%
    * - 5
-     - 333,070
-     - 178,801
-     - 53.7%
+     - 296,827
+     - 180,443
+     - 60.8%
 
-The cells of no head take 175,571 um2. The placer target density is 0.60, five points over the band.
+The cells of no head take 175,641 um2. The placer target density is 0.60, and the placer raises it to
+0.61, the least that the band holds.
 
 Pins
 ====
@@ -195,10 +202,10 @@ Pins
      - position
    * - ``tune_strobe``, ``tune_word``
      - north
-     - each head's group at the north row gap nearest its RAM, at most two heads a gap, met2, 1.84 um pitch
+     - each head's group at the north row gap nearest its RAM, at most two heads a gap, met2 and met4 in turn at 0.92 um
    * - ``bin_valid``, ``bin_last``, ``bin_count``
      - south
-     - each head's group at the south row gap nearest its RAM, at most two heads a gap, met2, 1.84 um pitch
+     - each head's group at the south row gap nearest its RAM, at most two heads a gap, met2 and met4 in turn at 0.92 um
    * - ``raw_in_*``, then ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, then ``scan_*``, ``test_mode``
      - west
      - stacked down the band's west end, met3, 1.36 um pitch
@@ -206,10 +213,10 @@ Pins
      - east
      - stacked down the band's east end, met3, 1.36 um pitch
 
-At HEADS = 6 the tuning words of heads 1 and 2 leave through the gap at 819 um, heads 0 and 3 at
-1,586 um, head 5 at 2,149 um and head 4 at 2,916 um. The bins of head 1 enter through the west edge gap
-of the south row, heads 0 and 2 at 901 um, head 3 at 1,645 um and heads 4 and 5 at 2,184 um. Signal
-pins use met2 and met3 only. The supply pins ``VPWR`` and ``VGND`` are on met5.
+At HEADS = 6 the tuning words of heads 1 and 2 leave through the west gap (15 to 75 um), heads 0 and 3
+through the middle gap (1,462 to 1,522 um) and heads 4 and 5 through the east gap (2,706 to 2,766 um).
+The bins enter through the south row's gaps at the same places (37 to 54 um, 1,483 to 1,501 um and
+2,728 to 2,745 um). Signal pins use met2, met3 and met4. The supply pins ``VPWR`` and ``VGND`` are on met5.
 
 Power grid
 ==========
@@ -251,31 +258,33 @@ fed from the net above the nearest ungated leaf. The tree is balanced, so that n
 tree's skew of the registers that capture the read data. The two pins of a macro lie at opposite
 corners, so hanging them on a register leaf would pull up to 1.4 mm of wire onto it (run record "Timing
 of the routed layout closed at sign-off"). Port 1 of every macro is unused, but its clock stays
-connected, since a tied clock pin would leave the macro unclocked in the timer.
+connected, since a tied clock pin would leave the macro unclocked in the timer. Where the place beside
+a pin lies in an abutted neighbour's halo, which is the case for the port 1 clock pins of abutted
+macros, the buffer stands at the macro's band edge below the pin, about 400 um of clock wire away.
 ``pclk`` serves only the bridge at the west end and gets a small tree of its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (slow corner, placement wires)
+   * - figure (slow corner, placement wires, run "Outline at 55% starting utilization")
      - ``clk``
      - ``pclk``
    * - sinks
-     - 28,409
+     - 28,413
      - 89
    * - clock buffers
-     - 3,697
-     - 18
+     - 3,700
+     - 31
    * - latency
-     - 3.16 to 3.29 ns
-     - 1.85 to 1.86 ns
+     - 3.24 to 3.31 ns
+     - 1.74 to 1.75 ns
    * - skew of the tree
-     - 134 ps
-     - 4 ps
+     - 64 ps
+     - 8 ps
    * - largest slew at a register
-     - 167 ps
-     - 108 ps
+     - 162 ps
+     - 103 ps
 
 After the tree the port budgets are read again, so that they count from the mean clock arrival, and
 setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a

@@ -563,17 +563,16 @@ Clock gates are placed in ``line_state`` (one per line and bank), in the correla
 Floorplan
 =========
 
-The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of about 2:1 with its long edges north and south, and it is derived from the cell area of the first synthesis. The north macro row sets the core width, and the logic band is sized at 55%, which gives 44.7% over the whole core less macros and halos. A three-row outline at 55% overall did not route (see the run record "Placement at HEADS = 6").
+The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of 2.15:1 with its long edges north and south, derived from the cell area of the first synthesis at 55% starting utilization: 4.955 mm2 of die against the 4.96 mm2 that 55% allows. The longer macro row sets the core width, and the macros of a row share gaps in pairs, so that 92% of the free area lies in the logic band, which is 60% full at placement start.
 Utilization is standard-cell area over core area less macros and their halos, and each head region has its own density budget as well as the global figure.
 Each head's logic is placed beside its weight RAM, its bins enter from the south edge and its tuning words leave at the north edge, the pass-through crosses from west to east, and the heads follow each other in ring order.
 
 Sizing
 ======
 
-The plan estimated a head at 3,700 flops and 7,800 cells, and the shared unit, bridge, stream and pass-through at 2,800 flops and 12,000 cells, which gave about 90,000 cells at ``HEADS`` = 10.
-Line state holds 3,088 of a head's flops. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 flops in all.
-
-The first synthesis of the whole RTL gave a head of about 4,090 flops and 14,000 cells, mostly because of the chain's read select over the 128 line-state words, the load enables of the center words and the 16-way select of the sums at a dwell end.
+A head costs about 12,800 cells, 4,090 registers and 19 clock gates, and the shared unit, bridge, stream and pass-through about 11,900 cells, as synthesized at ``HEADS`` = 6 (88,775 cells). Registers and clock gates are counted by name, and the logic between registers by the floorplan's assignment of cells to heads.
+Line state holds 3,088 of a head's registers. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 registers in all.
+Most of the rest of a head's cells are the chain's read select over the 128 line-state words, the load enables of the center words and the 16-way select of the sums at a dwell end.
 ``HEADS`` may be set from 6 to 11 and is set to the count that comes nearest 90,000 cells. Six heads give 88,695 cells and seven give 102,685 (see the run record "Trial synthesis and the head count"), so ``HEADS`` is 6, with ten macros: six weight RAMs and the four table banks.
 The outline is derived from the same synthesis in "Tracking engine floorplan".
 

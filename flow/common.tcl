@@ -47,9 +47,9 @@ proc dbu {value} {
 }
 
 # The pins of the given ports share the gaps of a row, so a gap is wide enough for its share of
-# them at the pin pitch, and never under bank_gap.
+# them, placed on both vertical layers at the pin pitch of each, and never under bank_gap.
 proc row_gap {prefixes gaps} {
-  global bank_gap pin_pitch macro_halo site_width
+  global bank_gap pin_pitch pin_layers_vertical macro_halo site_width
   set pins 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach prefix $prefixes {
@@ -58,8 +58,18 @@ proc row_gap {prefixes gaps} {
       }
     }
   }
-  set width [expr {max($bank_gap, ceil(double($pins) / $gaps) * $pin_pitch + 2 * $macro_halo)}]
+  set pitch [expr {$pin_pitch / [llength $pin_layers_vertical]}]
+  set width [expr {max($bank_gap, ceil(double($pins) / $gaps) * $pitch + 2 * $macro_halo)}]
   return [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+}
+
+# A row alternates the side of port 0's left-edge pins, so that two macros share each gap and the
+# next two abut at their halos. Item i faces west when i is even and east when odd. Gaps stand west
+# of every even item and east of an odd last one.
+proc row_spacing {count} {
+  set gaps [expr {($count + 1) / 2 + ($count % 2 == 0 ? 1 : 0)}]
+  set abutments [expr {$count / 2}]
+  return [list $gaps $abutments]
 }
 
 # parasitics of the routed wires for both corners, each with its own rules

@@ -119,6 +119,19 @@ foreach inst [$block getInsts] {
 # arrives within its skew of the registers that capture the read data.
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+proc in_keepout {x y} {
+  global macro_halo
+  set halo [dbu $macro_halo]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry inst pins flops
@@ -169,6 +182,12 @@ foreach entry $macro_clocks {
     if {$y <= [$core yMin] || $y >= [$core yMax]} {
       set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $halo : [$box xMax] + $halo}]
       set y [expr {min(max($pin_y, [$core yMin] + $halo), [$core yMax] - $halo)}]
+    }
+
+    # Beside an abutted neighbour there are no rows, so the buffer goes to the band's edge of the macro.
+    if {[in_keepout $x $y]} {
+      set x $pin_x
+      set y [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
     }
 
     set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_[[$iterm getMTerm] getName]

@@ -51,20 +51,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# The core is at least as wide as the north row, which holds the larger half of the weight RAMs and
-# two table banks with a gap west of each, and tall enough for the two rows and a band between them at the band density.
+# The core area gives the starting utilization. Its width is set by the longer macro row, in
+# which two macros share each gap, and its height follows from the area, rounded down to whole
+# rows so that the utilization reaches the target.
 set core_area [expr {$cell_area / $target_utilization + $macro_area + $halo_area}]
-set north_count [expr {($heads + 1) / 2}]
-set row_width [expr {$north_count * $weight_width + 2 * $table_width + ($north_count + 2) * [row_gap tune_ [expr {$north_count + 2}]]}]
+set row_widths {}
+foreach row {north south} count [list [expr {($heads + 1) / 2 + 2}] [expr {$heads / 2 + 2}]] prefix {tune_ bin_} {
+  lassign [row_spacing $count] gaps abutments
+  set weights_in_row [expr {$count - 2}]
+  lappend row_widths [expr {$weights_in_row * $weight_width + 2 * $table_width + $gaps * [row_gap $prefix $gaps] + $abutments * 2 * $macro_halo}]
+}
+set row_width [tcl::mathfunc::max {*}$row_widths]
 set core_width [expr {ceil(max(sqrt($aspect_ratio * $core_area), $row_width) / $site_width) * $site_width}]
-set band_height [expr {$cell_area / $band_density / ($core_width - 2 * $end_strip)}]
-set core_height [expr {max($core_area / $core_width, $band_height + 2 * ($weight_height + $macro_halo + $macro_grid_pitch))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
+set band_height [expr {$core_height - 2 * ($weight_height + $macro_halo)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "north row %d weight RAMs and 2 table banks, %.2f um; band %.2f um" $north_count $row_width $band_height]
+puts [format "rows %.2f and %.2f um; band up to %.2f um, %.1f%% of it in cells" {*}$row_widths $band_height \
+  [expr {100 * $cell_area / ($band_height * $core_width)}]]
 puts [format "cells %.0f um2, macros %.0f um2, halos %.0f um2" $cell_area $macro_area $halo_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), aspect %.2f" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

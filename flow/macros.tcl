@@ -59,14 +59,32 @@ if {[dict size $tables] != [llength $table_roles] / 2} {
   error "found [dict size $tables] table RAMs"
 }
 set counts [dict create north [expr {($heads + 1) / 2}] south [expr {$heads / 2}]]
-set gaps [dict create north [row_gap tune_ [expr {[dict get $counts north] + 2}]] \
-  south [row_gap bin_ [expr {[dict get $counts south] + 2}]]]
+set gaps {}
+foreach row {north south} prefix {tune_ bin_} {
+  lassign [row_spacing [expr {[dict get $counts $row] + 2}]] gap_count
+  dict set gaps $row [row_gap $prefix $gap_count]
+}
 
-# the band between the rows, less the strips at its ends
+# the band between the rows
 set north_top [top_at_or_below $core_top]
 set south_top [top_at_or_above [expr {$core_bottom + $weight_height}]]
 set band_bottom [expr {$south_top + $macro_halo}]
 set band_top [expr {$north_top - $weight_height - $macro_halo}]
+
+# The end strips hold the pass-through stages in their top third at the density of the heads,
+# and the rest of each strip is open to the bridge, the stream and the port cells.
+set passthrough_area 0.0
+set passthrough_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $passthrough_west [$inst getName]] || [regexp $passthrough_east [$inst getName]]} {
+    set master [$inst getMaster]
+    set passthrough_area [expr {$passthrough_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr passthrough_count
+  }
+}
+set end_strip [expr {max($end_strip_min, $passthrough_area / 2.0 / $max_region_density / (($band_top - $band_bottom) / 3.0))}]
+set end_strip [expr {ceil($end_strip / $site_width) * $site_width}]
+puts [format "pass-through stages %d cells, %.0f um2, end strips %.2f um" $passthrough_count $passthrough_area $end_strip]
 set inner_left [expr {$core_left + $end_strip}]
 set inner_right [expr {$core_right - $end_strip}]
 set inner_width [expr {$inner_right - $inner_left}]
@@ -129,6 +147,18 @@ for {set index [expr {$north_count - 1}]} {$index >= $north_west} {incr index -1
   lappend ring [list north $index]
 }
 
+proc gap_blockage {row left right} {
+  global block macro_halo band_top band_bottom core_top core_bottom core_left core_right
+  set x1 [expr {$left == $core_left ? $left : $left + $macro_halo}]
+  set x2 [expr {$right >= $core_right - 0.001 ? $core_right : $right - $macro_halo}]
+  if {$row eq "north"} {
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu [expr {$band_top + $macro_halo}]] [dbu $x2] [dbu $core_top]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $core_bottom] [dbu $x2] [dbu [expr {$band_bottom - $macro_halo}]]]
+  }
+  $blockage setSoft
+}
+
 proc make_region {name boxes} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -160,74 +190,64 @@ make_region passthrough_east [list [list $inner_right $passthrough_bottom $core_
 
 # Each row runs west to east: the heads west of the shared slot, the pseudo-inverse bank over the
 # slot, the other heads, and the snapshot bank at the east edge where the result stream leaves.
-# A macro aims at the middle of its slot, and the row is then packed to its gap. Every macro keeps
-# a gap on its west side, where port 0 has its left-edge pins.
+# Port 0's left-edge pins alternate between west and east (R0 and MY in the north row, MX and R180
+# in the south), so that each gap serves the two macros beside it and the macros between gaps abut
+# at their halos. Every orientation keeps the met4 supply bars vertical. Spare width goes to the gaps.
 foreach row {north south} pinverse {pinverse_0 pinverse_1} snapshot {snapshot_0 snapshot_1} {
   set count [dict get $counts $row]
   set west [expr {($count + 1) / 2}]
   set items {}
   for {set index 0} {$index < $count} {incr index} {
     if {$index == $west} {
-      lassign [dict get $shared_slot $row] x1 y1 x2
-      lappend items [list [dict get $tables $pinverse] $table_width [expr {($x1 + $x2 - $table_width) / 2.0}] $pinverse]
+      lappend items [list [dict get $tables $pinverse] $table_width $pinverse]
     }
     set head [dict get $head_of_slot $row $index]
-    lassign [dict get $slots $row $index] x1 y1 x2
-    lappend items [list [dict get $weights $head] $weight_width [expr {($x1 + $x2 - $weight_width) / 2.0}] \
-      "head $head [string toupper [string index $row 0]]$index"]
+    lappend items [list [dict get $weights $head] $weight_width "head $head [string toupper [string index $row 0]]$index"]
   }
-  lappend items [list [dict get $tables $snapshot] $table_width [expr {$core_right - $table_width}] $snapshot]
+  lappend items [list [dict get $tables $snapshot] $table_width $snapshot]
 
-  set gap [dict get $gaps $row]
-  set positions {}
-  set limit [expr {$core_left + $gap}]
+  lassign [row_spacing [llength $items]] gap_count abutments
+  set used [expr {$abutments * 2 * $macro_halo}]
   foreach item $items {
-    set x [expr {max([lindex $item 2], $limit)}]
-    lappend positions $x
-    set limit [expr {$x + [lindex $item 1] + $gap}]
+    set used [expr {$used + [lindex $item 1]}]
   }
-  set limit $core_right
-  for {set i [expr {[llength $items] - 1}]} {$i >= 0} {incr i -1} {
-    set width [lindex $items $i 1]
-    set x [expr {min([lindex $positions $i], $limit - $width)}]
-    if {$core_right - $x - $width < $gap} {
-      set x [expr {$core_right - $width}]
-    }
-    lset positions $i $x
-    set limit [expr {$x - $gap}]
+  set gap [expr {floor(($core_right - $core_left - $used) / $gap_count / $site_width) * $site_width}]
+  if {$gap < [dict get $gaps $row] - 0.001} {
+    error [format "the %s row needs %.2f um more core width" $row [expr {$gap_count * ([dict get $gaps $row] - $gap)}]]
   }
-  if {[lindex $positions 0] < $core_left + $gap - 0.001} {
-    error "the $row row needs [format %.2f [expr {$core_left + $gap - [lindex $positions 0]}]] um more core width"
-  }
+  puts [format "%s row: %d gaps of %.2f um, %d abutments" $row $gap_count $gap $abutments]
 
-  set previous_right [expr {$core_left - $macro_halo}]
-  foreach item $items x $positions {
-    lassign $item inst width ideal label
+  set x [expr {$core_left + $gap}]
+  set previous_right $core_left
+  set index 0
+  foreach item $items {
+    lassign $item inst width label
     set x [on_site $x]
     set master_height [expr {$width == $weight_width ? $weight_height : $table_height}]
+    set faces_east [expr {$index % 2}]
     if {$row eq "north"} {
       set y [expr {$north_top - $master_height}]
-      set orient R0
+      set orient [expr {$faces_east ? "MY" : "R0"}]
     } else {
       set y [expr {[top_at_or_above [expr {$core_bottom + $master_height}]] - $master_height}]
-      set orient MX
+      set orient [expr {$faces_east ? "R180" : "MX"}]
     }
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
-    puts [format "macro %-12s %-3s (%8.2f %8.2f) %s" $label $orient $x $y [$inst getName]]
+    puts [format "macro %-12s %-4s (%8.2f %8.2f) %s" $label $orient $x $y [$inst getName]]
 
-    # The gap west of each macro stays free for the routes to its left-edge pins, to the pins on the
-    # die edge and across the row.
-    if {$row eq "north"} {
-      set blockage [odb::dbBlockage_create $block [dbu [expr {$previous_right + $macro_halo}]] \
-        [dbu [expr {$band_top + $macro_halo}]] [dbu [expr {$x - $macro_halo}]] [dbu $core_top]]
-    } else {
-      set blockage [odb::dbBlockage_create $block [dbu [expr {$previous_right + $macro_halo}]] \
-        [dbu $core_bottom] [dbu [expr {$x - $macro_halo}]] [dbu [expr {$band_bottom - $macro_halo}]]]
+    # A gap stays free for the routes to the port 0 pins beside it, to the pins on the die edge and
+    # across the row.
+    if {!$faces_east} {
+      gap_blockage $row $previous_right $x
     }
-    $blockage setSoft
     set previous_right [expr {$x + $width}]
+    set x [expr {$previous_right + ($faces_east ? $gap : 2 * $macro_halo)}]
+    incr index
+  }
+  if {$faces_east} {
+    gap_blockage $row $previous_right [expr {$previous_right + $gap}]
   }
 }
 

@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # macros join the met5 straps through their vertical met4 bars
-define_pdn_grid -name sram -macro -cells [list $weight_macro $table_macro] -orient {R0 MX} \
+define_pdn_grid -name sram -macro -cells [list $weight_macro $table_macro] -orient {R0 MX MY R180} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 

@@ -13,7 +13,7 @@ lassign $band band_left band_bottom band_right band_top
 
 # gap mouths of a row, between its macros and at the core edges where a macro stands off them
 proc gap_centers {row} {
-  global weights tables core_left core_right bank_gap
+  global weights tables core_left core_right bank_gap macro_halo
   set edges {}
   dict for {head info} $weights {
     if {[lindex $info 0] eq $row} {
@@ -31,7 +31,11 @@ proc gap_centers {row} {
     lappend centers [expr {($core_left + [lindex $edges 0 0]) / 2.0}]
   }
   for {set i 1} {$i < [llength $edges]} {incr i} {
-    lappend centers [expr {([lindex $edges [expr {$i - 1}] 1] + [lindex $edges $i 0]) / 2.0}]
+    set left [lindex $edges [expr {$i - 1}] 1]
+    set right [lindex $edges $i 0]
+    if {$right - $left > 2 * $macro_halo + 1.0} {
+      lappend centers [expr {($left + $right) / 2.0}]
+    }
   }
   if {$core_right - [lindex $edges end 1] >= $bank_gap} {
     lappend centers [expr {([lindex $edges end 1] + $core_right) / 2.0}]
@@ -63,28 +67,30 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# North and south pins alternate between the vertical layers, each layer at the pin pitch.
 proc place_group {names edge center} {
-  global pin_pitch pin_layer_vertical pin_layer_horizontal die_top die_right
+  global pin_pitch pin_layers_vertical pin_layer_horizontal pin_tracks die_top die_right
   set count [llength $names]
   if {$edge in {north south}} {
-    set pitch $pin_pitch
-    set layer $pin_layer_vertical
-    set size {0.28 2.0}
+    set layers $pin_layers_vertical
+    set pitch [expr {$pin_pitch / [llength $layers]}]
   } else {
+    set layers [list $pin_layer_horizontal]
     set pitch [expr {$pin_pitch * 0.74}]
-    set layer $pin_layer_horizontal
-    set size {2.0 0.3}
   }
   set start [expr {$center - ($count - 1) * $pitch / 2.0}]
   set i 0
   foreach name $names {
-    set along [expr {$start + $i * $pitch}]
+    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    lassign [dict get $pin_tracks $layer] offset track_pitch
+    set along [snap [expr {$start + $i * $pitch}] $offset $track_pitch]
     switch $edge {
-      north {set location [list [snap $along 0.23 0.46] $die_top]}
-      south {set location [list [snap $along 0.23 0.46] 0]}
-      west {set location [list 0 [snap $along 0.34 0.68]]}
-      east {set location [list $die_right [snap $along 0.34 0.68]]}
+      north {set location [list $along $die_top]}
+      south {set location [list $along 0]}
+      west {set location [list 0 $along]}
+      east {set location [list $die_right $along]}
     }
+    set size [expr {$edge in {north south} ? {0.3 2.0} : {2.0 0.3}}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
@@ -135,11 +141,12 @@ foreach edge {north south} row {north south} ports {{tune_strobe tune_word} {bin
     foreach member $members {
       incr total [llength [lindex $member 1]]
     }
-    set start [expr {[lindex $centers $gap] - $total * $pin_pitch / 2.0}]
+    set pitch [expr {$pin_pitch / [llength $pin_layers_vertical]}]
+    set start [expr {[lindex $centers $gap] - $total * $pitch / 2.0}]
     foreach member $members {
       set count [llength [lindex $member 1]]
-      place_group [lindex $member 1] $edge [expr {$start + ($count - 1) * $pin_pitch / 2.0}]
-      set start [expr {$start + $count * $pin_pitch}]
+      place_group [lindex $member 1] $edge [expr {$start + ($count - 1) * $pitch / 2.0}]
+      set start [expr {$start + $count * $pitch}]
     }
   }
 }

@@ -43,7 +43,6 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 
 # floorplan
 set target_utilization 0.55
-set band_density 0.55
 set aspect_ratio 2.0
 set core_margin 10.12
 set row_height 2.72
@@ -63,12 +62,13 @@ set table_roles {
 }
 set passthrough_west {^passthrough\.west_stage}
 set passthrough_east {^passthrough\.east_stage}
-set end_strip 100.0
+set end_strip_min 30.0
 
 # pins
-set pin_layer_vertical met2
+set pin_layers_vertical {met2 met4}
 set pin_layer_horizontal met3
 set pin_pitch 1.84
+set pin_tracks {met2 {0.23 0.46} met3 {0.34 0.68} met4 {0.46 0.92}}
 
 # power grid
 set rail_width 0.48

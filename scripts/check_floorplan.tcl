@@ -20,8 +20,8 @@ set report [split [string trim [exec cat $::env(UTILIZATION_REPORT)]] "\n"]
 if {![regexp {utilization ([0-9.]+) worst_head_density ([0-9.]+)} [lindex $report end] -> utilization worst]} {
   fail "no figures in $::env(UTILIZATION_REPORT)"
 } else {
-  if {$utilization > $target_utilization + 0.005} {
-    fail [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  if {abs($utilization - $target_utilization) > 0.005} {
+    fail [format "utilization %.1f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
   }
   if {$worst > $max_region_density} {
     fail [format "head region density %.1f%% over %.0f%%" [expr {100 * $worst}] [expr {100 * $max_region_density}]]
@@ -33,7 +33,7 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    if {[$inst getOrient] ni {R0 MX}} {
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
       fail "macro [$inst getName] is [$inst getOrient]"
     }
   }
