@@ -226,4 +226,109 @@ signoff: finish gds
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# hand-off views
+HANDOFF_DIR ?= build/handoff
+SCREENED_BUILD ?= build/$(TOP)_screened
+SCREENED_FINISH ?= $(SCREENED_BUILD)/finish
+SCREENED_SDC_FUNC ?= constraints/screened/func.sdc
+SCREENED_SDC_SHIFT ?= constraints/screened/shift.sdc
+HANDOFF_GRADES ?= a0 $(if $(wildcard $(SCREENED_FINISH)/$(TOP).odb),screened)
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_MARGIN_PS ?= 20
+HANDOFF_COMMON := scripts/handoff_common.tcl flow/settings.tcl
+
+handoff_finish_a0 = $(BUILD)/finish
+handoff_finish_screened = $(SCREENED_FINISH)
+handoff_sdc_a0_func = constraints/func/$(TOP).sdc
+handoff_sdc_a0_shift = constraints/shift/$(TOP).sdc
+handoff_sdc_screened_func = $(SCREENED_SDC_FUNC)
+handoff_sdc_screened_shift = $(SCREENED_SDC_SHIFT)
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_supply.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc))
+
+# The views are written from the routed database alone, so they never start the layout flow, and a
+# stage of the hand-off reruns when the content of the database, the constraints or a script changes.
+$(HANDOFF_DIR)/%: LAYOUT_THREADS = $(THREADS)
+
+define handoff_grade
+$(HANDOFF_DIR)/$(1)/work/layout.sha256: FORCE
+	@python3 scripts/stage_inputs.py $$@ $(handoff_finish_$(1))/$(TOP).odb $(handoff_finish_$(1))/$(TOP).gds -- "$(LAYOUT_TOOL)"
+
+$(HANDOFF_DIR)/$(1)/work/constraints.sha256: FORCE
+	@python3 scripts/stage_inputs.py $$@ constraints $(handoff_sdc_$(1)_func) $(handoff_sdc_$(1)_shift)
+
+$(HANDOFF_DIR)/$(1)/work/margin.sha256: FORCE
+	@python3 scripts/stage_inputs.py $$@ -- HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS)
+
+$(HANDOFF_DIR)/$(1)/$(TOP).gds: $(HANDOFF_DIR)/$(1)/work/layout.sha256
+	cp $(handoff_finish_$(1))/$(TOP).gds $$@.part
+	mv $$@.part $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(TOP).lef $(TOP).v $(TOP)_supply.v) &: $(HANDOFF_DIR)/$(1)/work/layout.sha256 scripts/handoff_abstract.tcl $(HANDOFF_COMMON)
+	HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v HANDOFF_SUPPLY_NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP)_supply.v \
+		$$(call run_layout_check,scripts/handoff_abstract.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/abstract.log)
+
+$(HANDOFF_DIR)/$(1)/work/func_model.sdc: $(HANDOFF_DIR)/$(1)/work/func.reference $(HANDOFF_DIR)/$(1)/work/constraints.sha256 scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl model $(handoff_sdc_$(1)_func) $$< $$@
+
+$(HANDOFF_DIR)/$(1)/work/func_ports.sdc: $(HANDOFF_DIR)/$(1)/work/func.reference $(HANDOFF_DIR)/$(1)/work/constraints.sha256 scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl ports $(handoff_sdc_$(1)_func) $$< $$@
+
+$(HANDOFF_DIR)/$(1)/work/check_abstract.log $(HANDOFF_DIR)/$(1)/work/handoff_top.v &: $(HANDOFF_DIR)/$(1)/$(TOP).lef scripts/check_handoff.tcl $(HANDOFF_COMMON)
+	HANDOFF_CHECK=abstract HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(TOP).lef HANDOFF_WRAPPER=$(HANDOFF_DIR)/$(1)/work/handoff_top.v \
+		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/check_abstract.log)
+
+$(HANDOFF_DIR)/$(1)/check_handoff.log: $(HANDOFF_DIR)/$(1)/work/check_abstract.log \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/work/check_$(mode)_constraints.log) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/work/check_flat_$(corner).log $(HANDOFF_DIR)/$(1)/work/check_model_$(corner).log)
+	cat $$^ > $$@
+endef
+
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(HANDOFF_DIR)/$(1)/work/layout.sha256 scripts/handoff_parasitics.tcl $(HANDOFF_COMMON)
+	HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$$@ \
+		$$(call run_layout_check,scripts/handoff_parasitics.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/parasitics_$(2).log)
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(1)/work/func_model.sdc scripts/handoff_timing_model.tcl $(HANDOFF_COMMON)
+	HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/func_model.sdc HANDOFF_PARASITICS=$$< \
+		$$(call run_layout_check,scripts/handoff_timing_model.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/timing_model_$(2).log)
+
+$(HANDOFF_DIR)/$(1)/work/flat_$(2).txt $(HANDOFF_DIR)/$(1)/work/check_flat_$(2).log &: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef \
+		$(HANDOFF_DIR)/$(1)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(1)/work/func.reference scripts/check_handoff.tcl $(HANDOFF_COMMON)
+	HANDOFF_CHECK=flat HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(TOP)_func.sdc HANDOFF_PARASITICS=$$< \
+		HANDOFF_REFERENCE=$(HANDOFF_DIR)/$(1)/work/func.reference HANDOFF_SLACKS=$(HANDOFF_DIR)/$(1)/work/flat_$(2).txt \
+		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/check_flat_$(2).log)
+
+$(HANDOFF_DIR)/$(1)/work/check_model_$(2).log: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib $(HANDOFF_DIR)/$(1)/work/flat_$(2).txt \
+		$(HANDOFF_DIR)/$(1)/work/func_ports.sdc $(HANDOFF_DIR)/$(1)/work/handoff_top.v $(HANDOFF_DIR)/$(1)/work/margin.sha256 scripts/check_handoff.tcl
+	HANDOFF_CHECK=model HANDOFF_CORNER=$(2) HANDOFF_MODEL=$$< HANDOFF_SLACKS=$(HANDOFF_DIR)/$(1)/work/flat_$(2).txt \
+		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/func_ports.sdc HANDOFF_WRAPPER=$(HANDOFF_DIR)/$(1)/work/handoff_top.v HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS) \
+		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$$@)
+endef
+
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/work/$(2).reference: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).spef) \
+		$(HANDOFF_DIR)/$(1)/work/constraints.sha256 scripts/handoff_clock_reference.tcl $(HANDOFF_COMMON)
+	HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(1) HANDOFF_SDC=$(handoff_sdc_$(1)_$(2)) HANDOFF_OUTPUT=$$@ HANDOFF_WRITTEN=$(HANDOFF_DIR)/$(1)/work/$(2)_written.sdc \
+		$$(call run_layout_check,scripts/handoff_clock_reference.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/reference_$(2).log)
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).sdc: $(HANDOFF_DIR)/$(1)/work/$(2).reference $(HANDOFF_DIR)/$(1)/work/constraints.sha256 scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl block $(handoff_sdc_$(1)_$(2)) $$< $$@
+
+$(HANDOFF_DIR)/$(1)/work/check_$(2)_constraints.log: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).sdc scripts/check_handoff.tcl $(HANDOFF_COMMON)
+	HANDOFF_CHECK=constraints HANDOFF_SDC=$$< HANDOFF_WRITTEN=$(HANDOFF_DIR)/$(1)/work/$(2)_written.sdc \
+		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$$@)
+endef
+
+$(foreach grade,a0 screened,$(eval $(call handoff_grade,$(grade))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(grade),$(corner)))) \
+	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(grade),$(mode)))))
+
+.PHONY: handoff check-handoff
+handoff: $(foreach grade,$(HANDOFF_GRADES),$(call handoff_views,$(grade))) check-handoff
+
+check-handoff: $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(grade)/check_handoff.log)
+	@grep -h "^handoff check\|^FAIL" $^
+
 FORCE:

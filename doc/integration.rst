@@ -1,0 +1,439 @@
+=============================
+Tracking engine integration
+=============================
+
+The tracking engine, ``tracking_engine``, is delivered to the chip as one flat hard block on sky130hd. Its
+outline is 3,261.86 x 1,518.96 um (4.955 mm2), with the long edges north and south. Its signals are routed on
+met1 to met4 and every one of its pins lies on the die edge. Met5 belongs to the chip's power mesh, and the
+block's own met5 straps, which cross the whole core, are its supply pins ``VPWR`` and ``VGND``. The block runs
+on two clocks, ``clk`` at 104 MHz and ``pclk`` at 25 MHz, which are asynchronous to each other, and it carries
+the chip's 136-bit raw-capture stream from its west edge to its east edge in two register stages. Ports and
+their behaviour are specified in "Tracking engine interface". This manual gives what the chip must provide and
+what it can rely on at the block's boundary.
+
+Two grades of the block ship: A0, built to the base targets, and the screened navigation grade, an ECO on
+the routed A0 database for tighter hold and transition targets. Macros, pins, clock tree and scan order are
+frozen in the ECO, so both grades have the same outline and pins.
+
+Views
+=====
+
+``make handoff`` writes the views of each grade from its routed database, into ``build/handoff/a0`` and
+``build/handoff/screened``. It writes nothing into the layout's build folders, and it checks every view
+before it finishes (section Checks of the views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``tracking_engine.gds``
+     - the flow's GDS of the routed block, cells and SRAMs merged
+   * - ``tracking_engine.lef``
+     - abstract: the outline, every pin with its shapes and antenna figures, met1 to met4 (and li1 and the
+       wells) obstructed over the whole outline, met5 open outside the supply pins
+   * - ``tracking_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - timing models of the functional mode, one cell ``tracking_engine`` in a library named after its corner
+   * - ``tracking_engine.v``
+     - routed netlist without supply pins, the same as the layout flow's
+   * - ``tracking_engine_supply.v``
+     - routed netlist with ``VPWR`` and ``VGND`` on every cell and macro
+   * - ``tracking_engine_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
+     - parasitics of the routed wires for each corner
+   * - ``tracking_engine_func.sdc``, ``tracking_engine_shift.sdc``
+     - the constraints of each mode in one file each
+
+Each corner's SPEF is extracted with the PDK's rules for that corner: the maximum rules at ss_100C_1v60,
+the nominal rules at tt_025C_1v80 and the minimum rules at ff_n40C_1v95, as the layout flow extracts its
+slow and fast corners. Each timing model is written in a session with that corner alone loaded, with its
+own SPEF, from the functional constraints less ``set_driving_cell``, so that no port driver is counted into
+the model's arcs.
+
+Grades
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - A0
+     - screened
+   * - views
+     - ``build/handoff/a0``
+     - ``build/handoff/screened``
+   * - routed database
+     - ``build/tracking_engine/finish``
+     - ``build/tracking_engine_screened/finish``
+   * - constraints
+     - ``constraints/func`` and ``constraints/shift``
+     - ``constraints/screened``: the A0 constraints with 60 ps hold uncertainty and 0.9 ns maximum transition
+   * - sign-off configuration
+     - ``tracking_engine``
+     - ``tracking_engine_screened``
+
+The GDS, both netlists, the SPEF files, the models and the SDC files differ between the grades, because the
+ECO adds and resizes cells. The outline and pins of the LEF are the same in both grades, but its antenna
+figures can differ where the ECO changed a port's net, and each grade's LEF is checked against its own
+database. A chip takes all its views of the block from one grade. The screened views are built once the
+screened database exists, or on request with ``make handoff HANDOFF_GRADES="a0 screened"``, which stops if
+it does not.
+
+Pins
+====
+
+Every signal pin is a rectangle 0.3 um wide and 2 um long on the die edge, centred on a routing track of its
+layer. The pins of the north and south edges alternate between met2 and met4 within each head's group,
+starting on met2, at a nominal pitch of 0.92 um (1.84 um on each layer). Each pin is moved to the nearest
+track of its layer, which lies at 0.23 um plus a multiple of 0.46 um on met2 and at 0.46 um plus a multiple of
+0.92 um on met4, so two neighbouring pins of a group are 0.69 or 1.15 um apart. The pins of the west and east
+edges are on met3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - edge
+     - ports
+     - rule and order
+   * - north
+     - ``tune_strobe``, ``tune_word``
+     - Each head's 33 pins stand at the mouth of the north-row gap nearest its weight RAM, at most two heads a
+       gap, so that the tuning words leave between the macros. From west to east: ``tune_strobe[h]``, then
+       ``tune_word[32h]`` to ``tune_word[32h+31]``. Heads that share a gap are ordered by the position of
+       their RAMs. At HEADS = 6 the two RAMs at each gap stand one above the other, and the lower head
+       number lies west.
+   * - south
+     - ``bin_valid``, ``bin_last``, ``bin_count``
+     - Each head's 10 pins at the mouth of the south-row gap nearest its weight RAM, in the same way. From
+       west to east: ``bin_valid[h]``, ``bin_last[h]``, then ``bin_count[8h]`` to ``bin_count[8h+7]``.
+   * - west
+     - ``raw_in_*``; clocks, resets and ``apb_*``; ``scan_*``, ``test_mode``
+     - Three groups stacked down the west end of the logic band, at a pitch of 1.36 um. The top group holds
+       ``raw_in_valid`` and above it ``raw_in_data[0]`` to ``[135]``. The middle group holds, upward,
+       ``clk``, ``rst_n``, ``pclk``, ``presetn`` and the APB ports in alphabetical order, each bus from bit 0.
+       The bottom group holds, upward, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[16]`` and
+       ``scan_out[0]`` to ``[16]``.
+   * - east
+     - ``raw_out_*``; ``res_*``
+     - Two groups stacked down the east end of the band. The top group holds ``raw_out_valid`` and above it
+       ``raw_out_data[0]`` to ``[135]``. The bottom group holds, upward, ``res_tdata[0]`` to ``[127]``,
+       ``res_tid[0]`` to ``[3]``, ``res_tready`` and ``res_tvalid``.
+
+The pin script derives every position from the macro rows, so the positions move whenever the floorplan
+does, and the LEF of the grade in use is the reference for them. For the A0 database of the run "Outline at
+55% starting utilization" the check of the views reported the positions below (run record "Hand-off
+views"). Positions run along the edge from the die's lower left corner, to the centres of the pins. Each
+row has three gaps at HEADS = 6, and the tuning words and the bins of a pair of heads pass through gaps at
+the same places in the two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 23 23
+
+   * - pins
+     - edge
+     - layer
+     - from (um)
+     - to (um)
+   * - ``tune_*``, head 1
+     - north
+     - met2, met4
+     - 14.950
+     - 44.850
+   * - ``tune_*``, head 2
+     - north
+     - met2, met4
+     - 45.770
+     - 75.210
+   * - ``tune_*``, head 0
+     - north
+     - met2, met4
+     - 1,462.110
+     - 1,491.550
+   * - ``tune_*``, head 3
+     - north
+     - met2, met4
+     - 1,492.470
+     - 1,521.910
+   * - ``tune_*``, head 4
+     - north
+     - met2, met4
+     - 2,705.950
+     - 2,735.390
+   * - ``tune_*``, head 5
+     - north
+     - met2, met4
+     - 2,736.770
+     - 2,766.210
+   * - ``bin_*``, head 1
+     - south
+     - met2, met4
+     - 36.570
+     - 44.620
+   * - ``bin_*``, head 2
+     - south
+     - met2, met4
+     - 45.770
+     - 53.820
+   * - ``bin_*``, head 0
+     - south
+     - met2, met4
+     - 1,483.270
+     - 1,491.780
+   * - ``bin_*``, head 3
+     - south
+     - met2, met4
+     - 1,492.470
+     - 1,500.980
+   * - ``bin_*``, head 4
+     - south
+     - met2, met4
+     - 2,727.570
+     - 2,735.620
+   * - ``bin_*``, head 5
+     - south
+     - met2, met4
+     - 2,736.770
+     - 2,744.820
+   * - ``raw_in_valid``, ``raw_in_data``
+     - west
+     - met3
+     - 825.860
+     - 1,010.820
+   * - ``clk`` to ``apb_pwrite``
+     - west
+     - met3
+     - 627.300
+     - 752.420
+   * - ``scan_en`` to ``scan_out[16]``
+     - west
+     - met3
+     - 506.260
+     - 553.860
+   * - ``raw_out_valid``, ``raw_out_data``
+     - east
+     - met3
+     - 804.100
+     - 989.060
+   * - ``res_tdata[0]`` to ``res_tvalid``
+     - east
+     - met3
+     - 528.020
+     - 708.900
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - port
+     - clock or reset
+     - requirement
+   * - ``clk``
+     - 9.615 ns (104 MHz) in ``func``, 40 ns in ``shift``
+     - core clock, rising edge
+   * - ``pclk``
+     - 40 ns (25 MHz) in both modes
+     - APB clock, rising edge, asynchronous to ``clk`` in ``func``
+   * - ``rst_n``
+     - active low, asynchronous at the port
+     - resets the ``clk`` domain; asserted for at least 160 ns
+   * - ``presetn``
+     - active low, asynchronous at the port
+     - resets the ``pclk`` domain; asserted for at least 160 ns
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held at 0 in functional use, both at 1 while the scan chains shift
+
+The minimum length of four ``pclk`` periods lets the other domain see a reset through both synchronizers
+(see "Tracking engine specification, section Resets"), and the same length serves each reset alone and both
+together. Both clocks must run while a reset is asserted, because the ``clk`` logic is reset synchronously
+and each domain sees the other's reset through a synchronizer. The resets need no order. What each reset
+does at the ports, and to an APB access that it cuts, is given in "Tracking engine interface, section
+Resets".
+
+Each clock enters at one pin on the west edge and drives the block's own tree. The timing models give the
+tree's insertion delay as clock tree arcs of ``clk`` and ``pclk``, and the chip's tree must treat each pin as a
+sink with that delay, so that the block's registers and the chip's registers that exchange data with them
+are balanced.
+
+Port budgets
+============
+
+The chip must deliver every input and take every output within the external delays below, in the
+functional mode at every corner. Minimum input and output delays are 0 ns. Every input must be driven no
+more weakly than by ``sky130_fd_sc_hd__buf_4``, and every output can drive at least 10 fF beyond its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+     - far end
+   * - ``bin_valid``, ``bin_last``, ``bin_count``
+     - clk
+     - 3.4
+     -
+     - front ends, south
+   * - ``tune_strobe``, ``tune_word``
+     - clk
+     -
+     - 5.0
+     - synthesizers across the die
+   * - ``raw_in_valid``, ``raw_in_data``
+     - clk
+     - 4.8
+     -
+     - capture stream, west
+   * - ``raw_out_valid``, ``raw_out_data``
+     - clk
+     -
+     - 4.8
+     - capture stream, east
+   * - ``res_tready``; ``res_tvalid``, ``res_tdata``, ``res_tid``
+     - clk
+     - 4.3
+     - 4.3
+     - result sink, east
+   * - ``apb_*``
+     - pclk
+     - 16.0
+     - 16.0
+     - APB bridge of the chip, west
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - clk
+     - 2.4 (func), 10.0 (shift)
+     - 2.4 (func), 10.0 (shift)
+     - tester
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - pclk
+     - 10.0
+     - 10.0
+     - tester
+
+The first six rows are the targets of the specification, locked in the block's sign-off limits, and the block
+met them at sign-off at every corner (run record "Outline at 55% starting utilization"). The scan rows give
+each scan port a quarter of its chain's clock. ``rst_n`` and ``presetn`` have no budget against a clock. They
+are bounded by one core period (9.615 ns) from the port in ``func``, and by 30 ns in ``shift``, where they
+bypass their synchronizers and the tester drives them like the scan inputs.
+
+Every budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. In
+the single-file SDC this arrival is that of one register, the clock pin nearest the mean at all three
+corners, named by ``-reference_pin``. With the timing models the chip sees only the clock pin, so a check of
+the block's ports with the models alone must move each budget by that register's clock arrival: an input
+delay by its late arrival (or its early arrival for the minimum), an output delay by minus its early arrival
+(or minus its late arrival for the minimum). For the A0 database the arrivals are those below (run record
+"Hand-off views"). Once the chip's tree balances the block's clock pins as required above, its own
+registers arrive at the same time, and the budgets hold as written between them and the block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - register clock arrival (ns), early / late
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 3.438 / 3.800
+     - 1.881 / 2.079
+     - 1.254 / 1.385
+   * - ``pclk``
+     - 1.876 / 2.073
+     - 1.015 / 1.121
+     - 0.670 / 0.741
+
+The models carry the block's own derates in their setup and hold checks: 5% on cells and wires, and 10% on
+the SRAMs, whose views are typical only. Their delay arcs, from a clock pin to an output and along the clock
+tree, are not derated. The chip must therefore derate the block's instance by 5% early and late with
+``set_timing_derate -cell_delay``, as it derates its own cells, and must not derate the model's checks
+(``-cell_check``) again. Timed so, with the budgets above, the models give the slack of every port group
+within 7.2 ps of the block's flat timing with its SPEF at every corner (run record "Hand-off views").
+
+That flat timing takes no credit for clock reconvergence, because a chip register that times against the
+block is never clocked through the block's own tree. The block's sign-off timing takes it, along the common
+part of the tree from ``clk`` to the reference register and the launching or capturing register, and so reads
+the output ports better than a chip with the models will (see the run record for the figures).
+
+Pass-through
+============
+
+The raw-capture stream enters on the west edge (``raw_in_valid``, ``raw_in_data``) and leaves on the east edge
+(``raw_out_valid``, ``raw_out_data``) exactly two ``clk`` cycles later, in the same order, with no gaps added
+or removed. The block owns both register stages, 137 flops each, and the wire between them:
+
+* The first stage (``passthrough.west_stage*``) is placed in the top third of the west end strip of the logic
+  band, beside the ``raw_in`` pins, and the second (``passthrough.east_stage*``) in the same place at the east
+  end, beside the ``raw_out`` pins. Each is held to its region by the placer.
+* The port paths are short and meet the 4.8 ns budgets above. The only long segment, along the logic band
+  between the two stages, has a whole cycle inside the block.
+* Both stages are muxed-D scan flops on ``clk`` in the block's own chains, stitched by location with the
+  rest of the block. The chip must not stitch them into its own chains, and the screened grade keeps the
+  same scan order.
+* ``raw_out_valid`` is low while the ``clk`` domain is in reset. The data stages have no reset.
+
+The chip places the producer of the stream west of the block and its consumer east of it, and needs no
+channel across the block for it.
+
+Power
+=====
+
+``VPWR`` and ``VGND`` are the block's only supplies, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them
+inside the block. Their pins are the horizontal met5 straps of the block's grid, 55 for each net and 1.6 um
+wide. Each net's straps lie at a pitch of 27.2 um, the two nets alternate 13.6 um apart, and every strap runs
+across the whole core width, from 10.12 to 3,251.74 um from the die's west edge. The LEF gives their shapes.
+The chip's met5 mesh must meet every strap at both of its ends, at the block's west and east core edges,
+because that is where the block's IR-drop analysis feeds it (signoff/tracking_engine.sources.toml, written
+from the routed DEF by ``make power-sources``). A chip mesh at the same pitch can continue the straps straight
+across the block.
+
+The static IR-drop limit is 3% on each rail at ss_100C_1v60 (48 mV on 1.60 V), and the drops of the chip's
+mesh and of the block's grid add. The block's share is 1% (16 mV) from the ends of its straps to its cells,
+and the chip's mesh takes the other 2% (32 mV) up to those ends. The block's grid measured 12.8 mV on ``VPWR``
+(0.80%) and 13.2 mV on ``VGND`` (0.83%), fed at the 110 strap ends of each net, with 195.7 mW drawn on the
+bench's workload and each SRAM taken at 5 mW. These figures come from the sign-off IR-drop and power checks
+that the run "Outline at 55% starting utilization" made on its routed layout, the database of the views, and
+no whole sign-off run has measured this layout yet. The chip's mesh must carry that current, 122 mA at 1.60 V,
+to the block. The block's own sign-off still holds it to the 3% of the specification, so a later run of the
+block that measures more than 1% must be reported to the chip as a change of the share.
+
+What rests on typical SRAM views
+================================
+
+The SRAM macros have a typical view only (TT, 1.8 V, 25 C), which every corner of the block reads with 10%
+derate. The following are therefore estimates:
+
+* every path in the block that starts or ends at a macro, and so the block's internal slack at every corner;
+* the models' minimum period and pulse width of ``clk`` where a macro's path sets them, and the small load of
+  the macro clock pins on the tree, which enters the clock tree arcs;
+* the SRAM power, 5 mW a macro as the specification assumes, and with it the IR drop and the supply current
+  above.
+
+No port path of the block passes through a macro, since every macro's read data is registered beside it, so
+the port timing of the models rests on the cell libraries of each corner.
+
+Checks of the views
+===================
+
+``make handoff`` ends with ``make check-handoff``, which fails on any of the following for either grade:
+
+* a pin of the LEF whose name, direction, use, layer or shapes differ from the routed database, a pin missing
+  on either side, an outline of another size, an open layer among met1 to met4, or a met5 obstruction;
+* a single-file SDC that a timer does not read back to exactly the commands of the mode's own constraints;
+* a port group (``bin_*``, ``tune_*``, ``raw_in_*``, ``raw_out_*``, ``res_*``, ``apb_*``) whose setup or
+  hold slack with the model differs from the block's flat timing at that corner by more than 20 ps.
+
+A model differs from the flat timing only through the interpolation of its tables in slew and load, and
+through the slew at its pins, which it was written without. 20 ps leaves room for that, about three times the
+largest difference found (7.2 ps), and is half of the A0 hold uncertainty, so a model that passes cannot take
+up more than half of the hold margin that the constraints keep.
+
+The netlists and the SPEF files are written from the same database in the same way as the layout flow's,
+and the GDS is copied from it, and none of these is checked further here.
