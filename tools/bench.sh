@@ -1,7 +1,12 @@
 #!/bin/bash
-# usage: tools/bench.sh [build folder]
+# usage: tools/bench.sh [--plant] [build folder]
 set -uo pipefail
 
+plant_mode=0
+if [ "${1:-}" = "--plant" ]; then
+  plant_mode=1
+  shift
+fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/testbench}
 seed=${BENCH_SEED:-1}
@@ -17,7 +22,7 @@ for key in sys.argv[2:]:
 print('\n'.join(str(item) for item in value) if isinstance(value, list) else value)" "$root/design.json" "$@"
 }
 
-# sources: kit cells for the clock gates, SRAM models, RTL, then the bench
+# sources: kit cells for the clock gates, SRAM models, RTL, the bench, then its internal assertions
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
@@ -29,16 +34,43 @@ print('\n'.join(str(item) for item in value) if isinstance(value, list) else val
   design bench inc | sed "s|^|+incdir+$root/|"
   design files | sed "s|^|$root/|"
   design bench files | sed "s|^|$root/|"
+  echo "$root/tb/tracking_engine_assertions.sv"
 } > "$build/files.f"
 
 top=$(design bench top)
 period=$(design clocks 0 period_ns)
 mapfile -t runs < <(design bench plusargs)
 
-# every run from the project's root, judged by its exit code and its last verdict line
 passed=0
 failed=0
 cd "$root"
+
+# planted violations: each run must fail, and its first error must be the planted assertion's
+if [ "$plant_mode" -eq 1 ]; then
+  while IFS=";" read -r plant run message; do
+    run=$(echo "$run" | xargs)
+    message=$(echo "$message" | xargs)
+    log="$build/plant_$plant.log"
+    # shellcheck disable=SC2086
+    poppy sim -f "$build/files.f" +define+PLANT --top "$top" --seed "$seed" $run "+plant=$plant" "+period_ns=$period" \
+      < /dev/null > "$log" 2>&1
+    status=$?
+    first=$(grep -m 1 "ERROR" "$log")
+    if [ "$status" -ne 0 ] && [[ "$first" == *"$message"* ]]; then
+      passed=$((passed + 1))
+      echo "caught $plant ($run, exit $status): $first"
+    else
+      failed=$((failed + 1))
+      echo "MISSED $plant ($run, exit $status), log $log"
+      [ -n "$first" ] && echo "$first"
+    fi
+  done < "$root/tests/cases/assertion_plants.txt"
+  echo "plants: $passed caught, $failed missed"
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+  exit
+fi
+
+# every run from the project's root, judged by its exit code and its last verdict line
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
