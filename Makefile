@@ -206,6 +206,13 @@ BENCH_DIR := build/testbench
 bench:
 	PDK_ROOT=$(PDK_ROOT) bash $(BENCH_SCRIPT) $(BENCH_DIR)
 
+# planted violations of the bench's internal assertions, each of which must fail its run
+BENCH_PLANT_DIR := build/testbench_plant
+
+.PHONY: bench-plant
+bench-plant:
+	PDK_ROOT=$(PDK_ROOT) bash $(BENCH_SCRIPT) --plant $(BENCH_PLANT_DIR)
+
 # the routed scan netlist against the RTL
 .PHONY: routed-equivalence
 routed-equivalence: $(BUILD)/finish/$(TOP).v
