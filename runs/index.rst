@@ -170,3 +170,19 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42
+   * - :doc:`outline_55` HEADS = 6, macros in mirrored pairs, pins on met2 and met4, 4.955 mm2
+     - routed, sign-off slack, clocks, electrical, routing, antenna, macros, grid, placement, power, IR
+     - +0.381
+     - 0
+     - +0.139
+     - none (14.6% of the die above 100% of fill, all edges with free tracks)
+     - 0
+     - 1.42
+   * - :doc:`handoff_views` A0 views of the 4.955 mm2 layout
+     - hand-off views and their checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.42

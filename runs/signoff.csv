@@ -3,9 +3,9 @@ tracking_engine,bench_bin_rate_permille,1000
 tracking_engine,bench_hop_cycles,4
 tracking_engine,bench_passthrough_cycles,2
 tracking_engine,bench_solve_cycles,374
-tracking_engine,cell_area_um2,1.41781e+06
-tracking_engine,core_area_um2,5.36055e+06
-tracking_engine,die_area_um2,5.47136e+06
+tracking_engine,cell_area_um2,1.41851e+06
+tracking_engine,core_area_um2,4.84946e+06
+tracking_engine,die_area_um2,4.95463e+06
 tracking_engine,excepted_endpoints,7018
 tracking_engine,exceptions,16
 tracking_engine,hold_slack_ns,0.131377
