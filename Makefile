@@ -218,24 +218,121 @@ bench-plant:
 routed-equivalence: $(BUILD)/finish/$(TOP).v
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/finish/$(TOP).v EQ_MODE=scan EQ_STAGES=
 
+# screened grade
+# The screened grade is an ECO on the routed A0 database of $(BUILD), written to its own folder. A0 is
+# remade first when BUILD is the main build, and a copied A0 build is taken as it stands.
+include tools/screened.mk
+
+SCREENED_BUILD ?= build/$(TOP)_screened
+REMAKE_A0 ?= $(if $(filter build/$(TOP),$(BUILD)),yes,no)
+SCREENED_START := $(call stage_db,finish)
+SCREENED_DB := $(SCREENED_BUILD)/finish/$(TOP).odb
+SCREENED_DEF := $(SCREENED_BUILD)/finish/$(TOP).def
+SCREENED_NETLIST := $(SCREENED_BUILD)/finish/$(TOP).v
+SCREENED_GDS := $(SCREENED_BUILD)/finish/$(TOP).gds
+SCREENED_LIB := $(SCREENED_BUILD)/lib
+SCREENED_INPUTS := eco/screened.tcl eco/settings.tcl $(wildcard constraints/screened/*.sdc) $(wildcard constraints/shift/*.sdc) \
+	$(SDC_FILES) $(FLOW_SETTINGS) tools/screened.mk
+
+.PHONY: screened screened-hold-buffers screened-scan-order screened-equivalence screened-frozen-equivalence screened-changes screened-signoff
+screened: $(SCREENED_GDS)
+
+$(SCREENED_BUILD)/inputs.sha256: $(if $(filter yes,$(REMAKE_A0)),$(SCREENED_START) $(MACRO_LIBS) $(MACRO_LEFS)) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SCREENED_START) $(SYNTH_NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) $(SCREENED_INPUTS) \
+		-- "$(LAYOUT_TOOL)"
+
+# the macro views and the synthesized netlist go with the screened database
+$(SCREENED_DB): $(SCREENED_BUILD)/inputs.sha256
+	rm -rf $(SCREENED_BUILD)/finish $(SCREENED_LIB) $(SCREENED_BUILD)/synth
+	mkdir -p $(SCREENED_LIB) $(SCREENED_BUILD)/synth
+	cp $(MACRO_LIBS) $(MACRO_LEFS) $(SCREENED_LIB)
+	cp $(SYNTH_NETLIST) $(SCREENED_BUILD)/synth
+	$(call run_screened_stage,eco/screened.tcl,$(SCREENED_START),$(SCREENED_BUILD))
+	grep "^before:\|^round \|^screened:" $(SCREENED_BUILD)/finish/screened.log
+
+$(SCREENED_NETLIST) $(SCREENED_DEF): $(SCREENED_DB) ;
+
+$(SCREENED_GDS): $(SCREENED_DB) scripts/stream_gds.py
+	rm -f $(SCREENED_BUILD)/finish/partial.gds
+	klayout -zz -r scripts/stream_gds.py -rd layer_map=$(LAYER_MAP) -rd cells="$(CELL_GDS) $(MACRO_GDS)" \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(MACROS),$(SCREENED_LIB)/$(macro).lef))" \
+		-rd design_def=$(SCREENED_DEF) -rd gds=$(SCREENED_BUILD)/finish/partial.gds \
+		> $(SCREENED_BUILD)/finish/gds.log 2>&1 || { tail -20 $(SCREENED_BUILD)/finish/gds.log; exit 1; }
+	mv $(SCREENED_BUILD)/finish/partial.gds $@
+	grep "pin shapes" $(SCREENED_BUILD)/finish/gds.log
+
+# hold buffers of A0 and of the ECO against standard-cell area
+screened-hold-buffers: $(SCREENED_DEF)
+	$(call run_layout_check,scripts/hold_buffer_share.tcl,$(SCREENED_DEF),$(SCREENED_BUILD)/hold_buffers.log)
+	@tail -n 1 $(SCREENED_BUILD)/hold_buffers.log
+
+# every scan chain holds the same flops in the same order as in A0
+SCAN_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(wildcard tb/models/*.sv)
+
+screened-scan-order: $(SCREENED_NETLIST)
+	mkdir -p $(SCREENED_BUILD)/scan_order
+	python3 scripts/scan_chains.py $(BUILD)/finish/$(TOP).v --top $(TOP) --models $(SCAN_MODELS) \
+		--table $(SCREENED_BUILD)/scan_order/a0.svh --order $(SCREENED_BUILD)/scan_order/a0.txt
+	python3 scripts/scan_chains.py $(SCREENED_NETLIST) --top $(TOP) --models $(SCAN_MODELS) \
+		--table $(SCREENED_BUILD)/scan_order/screened.svh --order $(SCREENED_BUILD)/scan_order/screened.txt
+	cmp $(SCREENED_BUILD)/scan_order/a0.txt $(SCREENED_BUILD)/scan_order/screened.txt
+	@echo "scan order unchanged: $$(grep -c '^chain' $(SCREENED_BUILD)/scan_order/screened.txt) chains"
+
+# the screened netlist against the RTL, and register by register against the A0 netlist
+screened-equivalence: $(SCREENED_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(SCREENED_NETLIST) EQ_MODE=scan EQ_STAGES= EQ_DIR=$(SCREENED_BUILD)/equivalence
+
+screened-frozen-equivalence: $(SCREENED_NETLIST)
+	$(call check_netlist_equivalence,$(BUILD)/finish/$(TOP).v,$(SCREENED_NETLIST),$(SCREENED_BUILD)/frozen_equivalence)
+
+# added and resized instances and their moves, from the frozen check of the screened sign-off
+SCREENED_SIGNOFF_DIR ?= build/signoff/$(TOP)_screened
+SCREENED_CHANGE_LIMIT ?= 3.0
+
+screened-changes:
+	python3 scripts/screened_changes.py $(SCREENED_SIGNOFF_DIR)/report.json --start $(call stage_def,finish) \
+		--limit $(SCREENED_CHANGE_LIMIT)
+
+# sign-off of the screened grade and its own checks; every part runs even after a failure
+SCREENED_OWN_CHECKS := screened-hold-buffers screened-scan-order screened-equivalence screened-frozen-equivalence
+
+screened-signoff: screened
+	@failed=""; \
+	for check in $(SCREENED_OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(SCREENED_NETLIST) SCAN_DIR=$(SCREENED_BUILD)/scan_shift || failed="$$failed scan-shift"; \
+	signoff run signoff/$(TOP)_screened.toml -D build=$(SCREENED_BUILD) -D a0=$(BUILD) --out $(SCREENED_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
+	  || failed="$$failed signoff"; \
+	$(MAKE) screened-changes || failed="$$failed screened-changes"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "screened grade: own checks and sign-off passed"
+
 # The whole sign-off: the flow to GDS, the project's own checks and the sign-off command. Every part
 # runs even after a failure, and the target fails if any part did.
 SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-macro-inputs utilization check-floorplan hold-buffers scan-shift reset-check routed-equivalence
 
-.PHONY: signoff
+.PHONY: signoff signoff-a0
 signoff: finish gds
+	@failed=""; \
+	$(MAKE) signoff-a0 || failed="$$failed a0"; \
+	$(MAKE) screened-signoff || failed="$$failed screened"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "A0 and screened grade: own checks and sign-off passed"
+
+signoff-a0: finish gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # hand-off views
 HANDOFF_DIR ?= build/handoff
-SCREENED_BUILD ?= build/$(TOP)_screened
 SCREENED_FINISH ?= $(SCREENED_BUILD)/finish
 SCREENED_SDC_FUNC ?= constraints/screened/func.sdc
 SCREENED_SDC_SHIFT ?= constraints/screened/shift.sdc

@@ -551,6 +551,8 @@ Signals stay on met1 to met4.
 Static IR drop is at most 3% on each rail at ss_100C_1v60, which is 48 mV on 1.60 V, with each SRAM taken at 5 mW, or 3.13 mA.
 At ``HEADS`` = 6 the 10 macros draw 31.3 mA. The cells' current comes from the activity of the workload run.
 
+Port 1 of every SRAM is unused, but its clock pin toggles every cycle, since a tied clock would leave the macro unclocked in the timer. The typical view charges 13.81 pJ for each edge of ``clk1`` on a weight RAM and 9.59 pJ on a table bank, whether the port is selected or not, the same as ``clk0``. At 104 MHz that is 2.87 mW a weight RAM and 1.99 mW a table bank, 25.2 mW for the ten macros, or half of their 50.6 mW of pin power. The ten ``clk1`` buffers add 0.21 mW. The block's power on the workload is 195.7 mW at ss_100C_1v60, of which 100.6 mW are the macros (their pin power and 5 mW each), so port 1's clock is 13% of it (sign-off power check of the run "Outline at 55% starting utilization", figures from the typical SRAM view and therefore estimates). Gating ``clk1`` needs an RTL change and is left to a later power job.
+
 Scan and test
 =============
 
@@ -602,6 +604,13 @@ The screened navigation grade is an ECO on the routed A0 database, with its own 
      - at most 3% of the placed instances
 
 The ECO uses legalizing moves only and keeps setup met. Macros, pins, clock tree and scan order stay frozen, and the result is proved equivalent to the frozen netlist.
+
+Counting the changes
+--------------------
+
+The 3% is taken over the instances of the routed A0 database less its filler, tap and antenna diode cells. Logic cells, flops, buffers, the cells of the clock tree, tie cells and the macros all count. Filler cells are removed before the repair and placed again after it, taps never change, and diodes have no logic function, so none of the three is counted on either side of the share.
+A change is an instance that is added or whose cell changes size.
+An added instance is legalized onto free sites, and that is the only move allowed. Every A0 instance, resized or not, keeps its place, and an A0 instance that moves or is removed fails the grade.
 
 Sign-off names
 ==============

@@ -1,0 +1,13 @@
+# corners of the screened grade: the flow's slow and fast, and the typical one of its targets
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set rc_rules_typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set screened_corners [list slow $slow_lib $rc_rules_slow typical $typical_lib $rc_rules_typical fast $fast_lib $rc_rules_fast]
+
+# modes and their constraints
+set screened_modes {func constraints/screened/func.sdc shift constraints/screened/shift.sdc}
+set screened_case_ports {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
+
+# repairs
+set screened_slew_margin 8
+set screened_setup_margin 0.1
+set screened_rounds 3
