@@ -75,6 +75,14 @@ proc report_scenes {label} {
   puts [format "$label: worst slew slack %.3f ns, %d pins over their limit" [sta::max_slew_check_slack] $count]
   report_check_types -max_slew -max_capacitance -violators
   hold_test_ports
+
+  # A setup miss on the extracted wires needs another round too. The slew buffers of the first
+  # round can lengthen a path that was close, which sign-off then finds.
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup < 0.0} {
+    puts [format "$label: worst setup slack %.3f ns" $setup]
+    incr count
+  }
   return $count
 }
 

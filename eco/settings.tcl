@@ -8,6 +8,8 @@ set screened_modes {func constraints/screened/func.sdc shift constraints/screene
 set screened_case_ports {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
 
 # repairs
-set screened_slew_margin 8
+# Sign-off read 0.94 ns on two pins that the layout timer had inside 0.83 ns with a margin of 8%,
+# so slews are repaired to 20% inside the limit.
+set screened_slew_margin 20
 set screened_setup_margin 0.1
-set screened_rounds 3
+set screened_rounds 4
