@@ -6,7 +6,7 @@ tracking_engine,bench_solve_cycles,374
 tracking_engine,cell_area_um2,1.41851e+06
 tracking_engine,core_area_um2,4.84946e+06
 tracking_engine,die_area_um2,4.95463e+06
-tracking_engine,excepted_endpoints,7018
+tracking_engine,excepted_endpoints,7034
 tracking_engine,exceptions,16
 tracking_engine,hold_slack_ns,0.131377
 tracking_engine,max_delays_ns,39.615
