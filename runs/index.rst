@@ -186,3 +186,19 @@ area without the SRAM macros.
      - not run
      - not run
      - 1.42
+   * - :doc:`signoff_clean_a0` A0, make signoff from a clean checkout
+     - sign-off, every check: 28 passed, record failed on one stale figure
+     - +0.381
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 1.42
+   * - :doc:`screened_eco` screened ECO on the 4.955 mm2 layout, second attempt
+     - ECO, sign-off slack, electrical, frozen
+     - +0.245
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1.43

@@ -1,6 +1,66 @@
-=====================================================
-Screened grade ECO, development run on the A0 layout
-=====================================================
+====================
+Screened grade ECO
+====================
+
+On the 4.955 mm2 layout
+=======================
+
+The ECO was run with ``make screened`` on the A0 database of the run "Outline at 55% starting
+utilization" and judged with ``signoff run signoff/tracking_engine_screened.toml --only
+slack,electrical,frozen``.
+
+The first attempt, with the script of commit aad5437 (slews repaired to 8% inside the limit, rounds until no
+pin is over), added 630 buffers and stopped after two rounds with no pin over in the layout timer, which
+read setup at -0.151 ns at ss. Sign-off failed it on two counts::
+
+    fail setup/func/ss_100C_1v60: -0.044926 ns (at least 0), head[1].unit.request_out[35]$_DFF_P_/Q to
+         head[1].unit.stage[4]$_DFF_P_/D; 1 of 66176 endpoints miss
+    fail slew/func/ss_100C_1v60: 2 pins over; worst hold19761/A 0.9425 ns (at most 0.9), input13374/X 0.9422 ns
+
+The setup path runs from head 1's chain request register through two slew buffers (0.48 and 0.88 ns) on
+the long chain wire. The round loop ended on slew alone, so the setup repair on extracted wires never ran.
+The ECO now also takes another round while setup misses in the layout timer, and repairs slew to 20% inside
+the limit, since sign-off read two pins 0.94 ns that the timer had within its 8% margin.
+
+The second attempt (commit 920e97d) took two rounds and 4 minutes 43 seconds. The first round, with the
+wider margin, added 2,393 buffers and left setup at -0.529 ns in the timer. The second round repaired setup
+on the extracted wires and ended at +0.072 ns with no pin over the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item (sign-off unless named)
+     - A0
+     - screened, second attempt
+   * - setup slack, func, ss / tt / ff
+     - +0.381 / +2.468 / +3.133 ns
+     - +0.245 / +2.342 / +3.010 ns
+   * - setup slack, shift, ss / tt / ff
+     - +5.371 / +7.379 / +8.263 ns
+     - +4.680 / +7.066 / +8.082 ns
+   * - hold slack, func, ss / tt / ff
+     - +0.448 / +0.234 / +0.139 ns (40 ps)
+     - +0.429 / +0.177 / +0.078 ns (60 ps)
+   * - pins over 0.9 ns
+     - not counted (A0 limit 1.5 ns)
+     - 0
+   * - instances added / resized / A0 instances moved (layout script)
+     -
+     - 2,595 / 0 / 0, about 2.4% of the A0 instances
+   * - hold buffers (own script)
+     - 0.43%
+     - 0.44% (1,477 buffers, 6,241 um2)
+
+Sign-off's frozen, slack and electrical checks pass. The own checks ``screened-scan-order`` (17 chains
+unchanged), ``screened-frozen-equivalence`` (equivalent to the A0 netlist, exit 0) and
+``screened-hold-buffers`` passed on this build. ``screened-changes`` was not run on it, because it reads
+the frozen check of a run in the default sign-off folder, and the equivalence to the RTL, the scan shift
+and every other sign-off check (DRC, LVS, routing, antenna, IR drop, clocks, gate-level runs) were not run
+on the screened layout. The screened grade is therefore not signed off.
+
+Development run on the earlier layout
+=====================================
 
 These figures come from a development run on the earlier A0 layout, the one that passed the first whole
 sign-off (run record "First whole sign-off: PASS"), copied to ``build/a0_ref``. The A0 floorplan is being
