@@ -54,9 +54,10 @@ on the extracted wires and ended at +0.072 ns with no pin over the limit.
 
 Sign-off's frozen, slack and electrical checks pass. The own checks ``screened-scan-order`` (17 chains
 unchanged), ``screened-frozen-equivalence`` (equivalent to the A0 netlist, exit 0) and
-``screened-hold-buffers`` passed on this build. ``screened-changes`` was not run on it, because it reads
-the frozen check of a run in the default sign-off folder, and the equivalence to the RTL, the scan shift
-and every other sign-off check (DRC, LVS, routing, antenna, IR drop, clocks, gate-level runs) were not run
+``screened-hold-buffers`` passed on this build. In a clean clone under ``.ci/run`` the same ECO was rebuilt and
+``screened-equivalence`` proved its netlist equal to the RTL with ``scan_en`` held at 0 (exit 0), and scan
+order and equivalence to A0 passed again. ``screened-changes`` was not run on it, because it reads the
+frozen check of a run in the default sign-off folder, and the scan shift and every other sign-off check (DRC, LVS, routing, antenna, IR drop, clocks, gate-level runs) were not run
 on the screened layout. The screened grade is therefore not signed off.
 
 Development run on the earlier layout
