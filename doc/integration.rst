@@ -76,9 +76,9 @@ Grades
 The GDS, both netlists, the SPEF files, the models and the SDC files differ between the grades, because the
 ECO adds and resizes cells. The outline and pins of the LEF are the same in both grades, but its antenna
 figures can differ where the ECO changed a port's net, and each grade's LEF is checked against its own
-database. A chip takes all its views of the block from one grade. The screened views are built once the
-screened database exists, or on request with ``make handoff HANDOFF_GRADES="a0 screened"``, which stops if
-it does not.
+database. A chip takes all its views of the block from one grade. ``make handoff`` builds the screened views
+whenever the screened database exists (``make screened``), and ``make handoff HANDOFF_GRADES="a0 screened"``
+stops if it does not.
 
 Pins
 ====
@@ -329,8 +329,10 @@ the single-file SDC this arrival is that of one register, the clock pin nearest 
 corners, named by ``-reference_pin``. With the timing models the chip sees only the clock pin, so a check of
 the block's ports with the models alone must move each budget by that register's clock arrival: an input
 delay by its late arrival (or its early arrival for the minimum), an output delay by minus its early arrival
-(or minus its late arrival for the minimum). For the A0 database the arrivals are those below (run record
-"Hand-off views"). Once the chip's tree balances the block's clock pins as required above, its own
+(or minus its late arrival for the minimum). The arrivals are those below (run record "Hand-off views"). The
+ECO's buffers change the loads of the tree's leaf nets slightly, so the screened grade has another ``clk``
+reference register, ``head[2].unit.lines.line_sums[4].bank_sums[0].value[91]`` against A0's
+``head[3].unit.lines.line_sums[6].bank_sums[1].value[78]``; ``pclk``'s is ``bridge.apb_prdata[3]`` in both. Once the chip's tree balances the block's clock pins as required above, its own
 registers arrive at the same time, and the budgets hold as written between them and the block's pins.
 
 .. list-table::
@@ -341,13 +343,21 @@ registers arrive at the same time, and the budgets hold as written between them 
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``
+   * - ``clk``, A0
      - 3.438 / 3.800
      - 1.881 / 2.079
      - 1.254 / 1.385
-   * - ``pclk``
+   * - ``pclk``, A0
      - 1.876 / 2.073
      - 1.015 / 1.121
+     - 0.670 / 0.741
+   * - ``clk``, screened
+     - 3.441 / 3.803
+     - 1.883 / 2.081
+     - 1.255 / 1.387
+   * - ``pclk``, screened
+     - 1.877 / 2.075
+     - 1.016 / 1.123
      - 0.670 / 0.741
 
 The models carry the block's own derates in their setup and hold checks: 5% on cells and wires, and 10% on
@@ -355,7 +365,8 @@ the SRAMs, whose views are typical only. Their delay arcs, from a clock pin to a
 tree, are not derated. The chip must therefore derate the block's instance by 5% early and late with
 ``set_timing_derate -cell_delay``, as it derates its own cells, and must not derate the model's checks
 (``-cell_check``) again. Timed so, with the budgets above, the models give the slack of every port group
-within 7.2 ps of the block's flat timing with its SPEF at every corner (run record "Hand-off views").
+within 7.2 ps (A0) and 7.8 ps (screened) of the block's flat timing with its SPEF at every corner (run record
+"Hand-off views").
 
 That flat timing takes no credit for clock reconvergence, because a chip register that times against the
 block is never clocked through the block's own tree. The block's sign-off timing takes it, along the common
@@ -432,8 +443,8 @@ Checks of the views
 
 A model differs from the flat timing only through the interpolation of its tables in slew and load, and
 through the slew at its pins, which it was written without. 20 ps leaves room for that, about three times the
-largest difference found (7.2 ps), and is half of the A0 hold uncertainty, so a model that passes cannot take
-up more than half of the hold margin that the constraints keep.
+largest difference found (7.8 ps), and is half of the A0 hold uncertainty and a third of the screened grade's,
+so a model that passes cannot take up more than half of the hold margin that the constraints keep.
 
 The netlists and the SPEF files are written from the same database in the same way as the layout flow's,
 and the GDS is copied from it, and none of these is checked further here.

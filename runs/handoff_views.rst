@@ -213,26 +213,66 @@ line above it gives the full count.
 Screened grade
 ==============
 
-The screened database does not exist yet, so ``make handoff`` leaves the screened views out, and the same
-target builds them once build/tracking_engine_screened/finish holds that database. Asked for them now, it
-stops before writing anything:
-
-.. code-block:: text
-
-   $ make handoff HANDOFF_DIR=build/handoff HANDOFF_GRADES="a0 screened"
-   stage_inputs.py: missing input build/tracking_engine_screened/finish/tracking_engine.odb
-
-On the earlier layout the screened half was run once with the A0 database standing in for the screened one,
-and the screened constraints:
+The screened views were built by the same target once the screened database existed (run record "Screened
+grade ECO"), from build/tracking_engine_screened/finish, while the screened grade's whole sign-off ran beside
+it:
 
 .. code-block:: sh
 
-   make handoff BUILD=build/a0_ref HANDOFF_DIR=build/handoff_trial HANDOFF_GRADES=screened \
-       SCREENED_FINISH=build/a0_ref/finish
+   make handoff THREADS=4 -j3
 
-Every check passed in 4 min 35 s, with the same differences as that layout's A0 views. The 60 ps hold
-uncertainty reached the SDC and the models, and every hold slack came out 20 ps lower than at A0. That trial
-was not repeated on the current layout.
+make found the A0 views up to date and built the screened ones alone, in 1 min 54 s with three sessions at a
+time. Every check passed:
+
+.. code-block:: text
+
+   abstract: 797 pins with 905 shapes, 3261.86 x 1518.96 um
+   abstract: obstructions over the whole block on li1 met1 met2 met3 met4 nwell pwell
+   handoff check abstract passed
+   constraints: 2419 commands as read, 0 missing, 0 extra        (func, then shift)
+   handoff check constraints passed
+   ss_100C_1v60: 8 port groups against the flat timing, margin 20 ps
+   tt_025C_1v80: 8 port groups against the flat timing, margin 20 ps
+   ff_n40C_1v95: 8 port groups against the flat timing, margin 20 ps
+   handoff check model passed
+
+The GDS and the netlist without supply pins are the same, byte for byte, as the screened stage's. The SPEF
+files hold 110,942 nets against A0's 108,440, from the ECO's buffers. The outline and the 797 pins are those
+of A0, as the frozen check of the ECO requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - A0
+     - screened
+   * - worst port slack, flat, setup / hold, ss_100C_1v60
+     - +0.987 / +0.524 ns
+     - +1.011 (``res_`` in) / +0.493 (``raw_out_``) ns
+   * - worst port slack, flat, setup / hold, tt_025C_1v80
+     - +2.728 / +0.234 ns
+     - +2.731 (``tune_``) / +0.210 (``raw_out_``) ns
+   * - worst port slack, flat, setup / hold, ff_n40C_1v95
+     - +3.329 / +0.128 ns
+     - +3.328 (``tune_``) / +0.106 (``raw_out_``) ns
+   * - largest difference of a model from the flat timing, ss / tt / ff
+     - 7.2 / 2.3 / 1.4 ps
+     - 7.8 (``tune_`` setup) / 2.3 / 1.7 ps
+   * - ``clk`` minimum period of the models, ss / tt / ff
+     - 9.442 / 5.406 / 4.346 ns
+     - 9.544 / 5.403 / 4.219 ns
+   * - reference register of ``clk``
+     - ``head[3].unit.lines.line_sums[6].bank_sums[1].value[78]``
+     - ``head[2].unit.lines.line_sums[4].bank_sums[0].value[91]``
+
+The hold slacks of the port groups are 20 to 30 ps lower than at A0, from the 60 ps hold uncertainty of the
+screened constraints against 40 ps. The ECO's buffers change the loads on the clock tree's leaf nets
+slightly, so another register lies nearest the mean arrival of ``clk``. Its arrivals, early and late, are
+3.441 and 3.803 ns at ss_100C_1v60, 1.883 and 2.081 ns at tt_025C_1v80 and 1.255 and 1.387 ns at
+ff_n40C_1v95, within 3 ps of A0's. ``pclk`` keeps its register, at 1.877 and 2.075, 1.016 and 1.123, and 0.670
+and 0.741 ns. The checks were not run again on bad inputs for this grade: they are the same scripts as for
+A0, which were seen failing above.
 
 Not checked
 ===========
@@ -246,6 +286,5 @@ Not checked
 * The reference register of each clock is the one nearest the mean arrival at all three corners at once,
   while sign-off picks one at each corner. The port timing of the SDC can differ from sign-off's by that
   choice.
-* No whole sign-off run has been made on this layout. The IR-drop and power figures of the integration
-  manual come from the checks that the run "Outline at 55% starting utilization" ran on it.
-* The screened views have not been built, because the screened database does not exist.
+* The models' minimum period of ``clk`` at ss_100C_1v60 (9.442 ns for A0, 9.544 ns for the screened grade)
+  was not compared with the flat timing, whose setup slack at the 9.615 ns period is positive in both.

@@ -16,3 +16,21 @@ tracking_engine,setup_slack_ns,0.50291
 tracking_engine,synth_cells,88775
 tracking_engine,timed_endpoints,133430
 tracking_engine,wire_length_um,7.838e+06
+tracking_engine_screened,bench_bin_rate_permille,1000
+tracking_engine_screened,bench_hop_cycles,4
+tracking_engine_screened,bench_passthrough_cycles,2
+tracking_engine_screened,bench_solve_cycles,374
+tracking_engine_screened,cell_area_um2,1.43217e+06
+tracking_engine_screened,changed_share,0.0286455
+tracking_engine_screened,core_area_um2,4.84946e+06
+tracking_engine_screened,die_area_um2,4.95463e+06
+tracking_engine_screened,excepted_endpoints,7036
+tracking_engine_screened,exceptions,16
+tracking_engine_screened,hold_slack_ns,0.078482
+tracking_engine_screened,max_delays_ns,39.615
+tracking_engine_screened,period_ns,9.615
+tracking_engine_screened,power_mw,195.931
+tracking_engine_screened,setup_slack_ns,0.244735
+tracking_engine_screened,synth_cells,88775
+tracking_engine_screened,timed_endpoints,133439
+tracking_engine_screened,wire_length_um,7.73305e+06
