@@ -409,10 +409,9 @@ The static IR-drop limit is 3% on each rail at ss_100C_1v60 (48 mV on 1.60 V), a
 mesh and of the block's grid add. The block's share is 1% (16 mV) from the ends of its straps to its cells,
 and the chip's mesh takes the other 2% (32 mV) up to those ends. The block's grid measured 12.8 mV on ``VPWR``
 (0.80%) and 13.2 mV on ``VGND`` (0.83%), fed at the 110 strap ends of each net, with 195.7 mW drawn on the
-bench's workload and each SRAM taken at 5 mW. These figures come from the sign-off IR-drop and power checks
-that the run "Outline at 55% starting utilization" made on its routed layout, the database of the views, and
-no whole sign-off run has measured this layout yet. The chip's mesh must carry that current, 122 mA at 1.60 V,
-to the block. The block's own sign-off still holds it to the 3% of the specification, so a later run of the
+bench's workload and each SRAM taken at 5 mW, in A0's whole sign-off (run record "A0 sign-off from a clean
+checkout"). The screened grade measured the same drops, 12.8 and 13.2 mV, at 195.9 mW (run record "Screened
+grade: first whole sign-off"). The chip's mesh must carry that current, 122 mA at 1.60 V, to the block. The block's own sign-off still holds it to the 3% of the specification, so a later run of the
 block that measures more than 1% must be reported to the chip as a change of the share.
 
 What rests on typical SRAM views

@@ -202,3 +202,19 @@ area without the SRAM macros.
      - none
      - 0
      - 1.43
+   * - :doc:`signoff_screened` screened grade, first whole sign-off, with ``--record``
+     - sign-off, every check: SIGNOFF PASS, 30 passed
+     - +0.245
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1.43
+   * - :doc:`handoff_views` screened views of the 4.955 mm2 layout
+     - hand-off views and their checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.43

@@ -56,9 +56,11 @@ Sign-off's frozen, slack and electrical checks pass. The own checks ``screened-s
 unchanged), ``screened-frozen-equivalence`` (equivalent to the A0 netlist, exit 0) and
 ``screened-hold-buffers`` passed on this build. In a clean clone under ``.ci/run`` the same ECO was rebuilt and
 ``screened-equivalence`` proved its netlist equal to the RTL with ``scan_en`` held at 0 (exit 0), and scan
-order and equivalence to A0 passed again. ``screened-changes`` was not run on it, because it reads the
-frozen check of a run in the default sign-off folder, and the scan shift and every other sign-off check (DRC, LVS, routing, antenna, IR drop, clocks, gate-level runs) were not run
-on the screened layout. The screened grade is therefore not signed off.
+order and equivalence to A0 passed again. At the time of this record ``screened-changes``, the scan shift and
+the other sign-off checks (DRC, LVS, routing, antenna, IR drop, clocks, gate-level runs) had not been run on
+the screened layout. The whole sign-off of this database came next and passed (run record "Screened grade:
+first whole sign-off"), and ``screened-changes`` then read 2,543 added, 0 resized, 2.38% of the A0
+instances, with none moved or removed.
 
 Development run on the earlier layout
 =====================================
