@@ -3,7 +3,7 @@ Tracking engine interface
 =====================================
 
 The tracking engine, ``tracking_engine``, is one flat block with a core clock ``clk`` (104 MHz) and an APB clock ``pclk`` (25 MHz), asynchronous to each other.
-Every figure below is given for the parameter ``HEADS``, the number of heads, which is 10 in this release and may be set from 6 to 11.
+Every figure below is given for the parameter ``HEADS``, the number of heads, which is 6 in this release (the default of the top level) and may be set from 6 to 11.
 Head ``h`` owns bit ``h`` of every per-head port vector, and bits ``[8h+7:8h]`` or ``[32h+31:32h]`` of the wide ones.
 
 Ports

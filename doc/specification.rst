@@ -2,7 +2,7 @@
 Tracking engine specification
 =====================================
 
-The tracking engine keeps ``HEADS`` diamond NV magnetometer heads (10 in this release) locked to their ODMR lines and turns the tracked line positions into the field and temperature at each head.
+The tracking engine keeps ``HEADS`` diamond NV magnetometer heads (6 in this release, the default of the top level) locked to their ODMR lines and turns the tracked line positions into the field and temperature at each head.
 Every head hops its microwave synthesizer over eight lines at up to 64 offsets a line, correlates the photon counts that come back against four line-shape weights of each offset, and keeps the sums and servo state of every line.
 When a head finishes a sweep, a shared unit closes the PI loop of each of its lines and maps the eight line deviations through the head's pseudo-inverse to Bx, By, Bz and T, which are stored in a snapshot memory and sent on an AXI4-Stream port.
 The block is one flat level, ``tracking_engine``, on sky130hd at 104 MHz, with ``HEADS`` + 4 SRAM macros (10 at the chosen ``HEADS`` = 6), and it also carries the chip's 136-bit raw-capture stream across its outline in two register stages.
@@ -49,7 +49,7 @@ One module a file in ``rtl/``, named as the file.
      - chain request and reply types, address constants
    * - ``tracking_engine``
      - top
-     - parameter ``HEADS`` (10, accepted 6 to 11), ports of the interface, the head ring, the shared units
+     - parameter ``HEADS`` (6, accepted 6 to 11), ports of the interface, the head ring, the shared units
    * - ``tracking_head``
      - HEADS
      - the head's four units, its registers and its node on the state chain, with parameter ``HEAD``
