@@ -218,3 +218,19 @@ area without the SRAM macros.
      - not run
      - not run
      - 1.43
+   * - :doc:`release_1_0` A0, release 1.0, make signoff from a clean checkout of 9cedc7b, ``--release``
+     - sign-off, every check: SIGNOFF PASS, 30 passed
+     - +0.381
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 1.42
+   * - :doc:`release_1_0` screened grade, release 1.0, the same make signoff
+     - sign-off, every check: SIGNOFF PASS, 31 passed
+     - +0.245
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1.43
