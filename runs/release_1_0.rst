@@ -190,6 +190,28 @@ grade, except these:
   7.838e6 against 7.748e6 um, 133,430 timed endpoints against 133,438). Each is within the record check's
   tolerance, so the check passed. They were renewed after this run (below).
 
+Record renewed
+==============
+
+After the run, partial runs on its A0 database wrote A0's figures into runs/signoff.csv:
+
+.. code-block:: sh
+
+   signoff run signoff/tracking_engine.toml --only slack,power,routing --record --out build/signoff/a0_record
+   signoff run signoff/tracking_engine.toml --only exceptions --record --out build/signoff/a0_record_exc
+   signoff run signoff/tracking_engine.toml --only constrained --record --out build/signoff/a0_record_con
+
+Each passed its checks and wrote the figures of the table above: setup slack 0.381443 ns, hold 0.139068 ns,
+power 195.706 mW, wire length 7.7483e6 um, 133,438 timed endpoints, and exceptions, excepted endpoints and
+the largest max delay unchanged. A partial run is not signed off, and its verdict reads PARTIAL. The
+screened grade's recorded figures already came from its layout and were left as they were.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit 279f61b, with an empty environment, passed all 21 steps in about
+21 minutes on this machine (layout sign-off step 652 s), against about 36 minutes on the earlier machine.
+
 Not checked
 ===========
 

@@ -66,8 +66,8 @@ Development run on the earlier layout
 =====================================
 
 These figures come from a development run on the earlier A0 layout, the one that passed the first whole
-sign-off (run record "First whole sign-off: PASS"), copied to ``build/a0_ref``. The A0 floorplan is being
-changed, and the run will be made again on the new layout before the screened grade is signed off. None of
+sign-off (run record "First whole sign-off: PASS"), copied to ``build/a0_ref``. The A0 floorplan was
+changed afterwards, and the ECO was run again on the new layout (section "On the 4.955 mm2 layout"). None of
 the figures below holds for that layout.
 
 The ECO, ``eco/screened.tcl``, reads the routed A0 database with the screened constraints

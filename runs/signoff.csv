@@ -8,14 +8,14 @@ tracking_engine,core_area_um2,4.84946e+06
 tracking_engine,die_area_um2,4.95463e+06
 tracking_engine,excepted_endpoints,7034
 tracking_engine,exceptions,16
-tracking_engine,hold_slack_ns,0.131377
+tracking_engine,hold_slack_ns,0.139068
 tracking_engine,max_delays_ns,39.615
 tracking_engine,period_ns,9.615
-tracking_engine,power_mw,195.609
-tracking_engine,setup_slack_ns,0.50291
+tracking_engine,power_mw,195.706
+tracking_engine,setup_slack_ns,0.381443
 tracking_engine,synth_cells,88775
-tracking_engine,timed_endpoints,133430
-tracking_engine,wire_length_um,7.838e+06
+tracking_engine,timed_endpoints,133438
+tracking_engine,wire_length_um,7.7483e+06
 tracking_engine_screened,bench_bin_rate_permille,1000
 tracking_engine_screened,bench_hop_cycles,4
 tracking_engine_screened,bench_passthrough_cycles,2

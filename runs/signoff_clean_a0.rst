@@ -39,3 +39,6 @@ Figures of the run: setup +0.381 / +2.468 / +3.133 ns in functional mode at ss /
 shift mode at ss, hold +0.139 ns at ff, clock slew 117.3 ps at tt, port skew 0.101 ns, IR drop 13.2 mV
 (0.83%), power 195.7 mW, die 4.955 mm2, 0 DRC markers, LVS clean, coverage 99.2% of lines and 97.4% of
 branches, mutants 93.3% and 95%, gate-level runs 24 of 24.
+
+``make signoff`` was run again from a clean checkout for release 1.0 (commit 9cedc7b) and gave SIGNOFF PASS
+for A0 with the same figures (run record "Release 1.0: make signoff from a clean checkout").
