@@ -135,19 +135,54 @@ module line_state
   assign write_integrator = write_enable & (write_word == INTEGRATOR_WORD);
 
   for (genvar l = 0; l < LINES; l++) begin : centers
-    always_ff @(posedge clk) begin
-      if (write_nominal && write_line == 3'(l)) begin
-        nominal[l] <= write_data;
-      end
-      if (write_next && write_line == 3'(l)) begin
-        next[l] <= write_data;
-      end
-      if (write_integrator && write_line == 3'(l)) begin
-        integrator[l] <= write_data;
-      end
-      if (start || swap) begin
-        working[l] <= next[l];
-      end
+    logic nominal_clk;
+    logic next_clk;
+    logic integrator_clk;
+    logic working_clk;
+
+    // each word loads behind a clock gate of its own
+    clock_gate nominal_gate (
+      .clk(clk),
+      .enable(write_nominal & (write_line == 3'(l))),
+      .test_enable(scan_en),
+      .gated_clk(nominal_clk)
+    );
+
+    clock_gate next_gate (
+      .clk(clk),
+      .enable(write_next & (write_line == 3'(l))),
+      .test_enable(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    clock_gate integrator_gate (
+      .clk(clk),
+      .enable(write_integrator & (write_line == 3'(l))),
+      .test_enable(scan_en),
+      .gated_clk(integrator_clk)
+    );
+
+    clock_gate working_gate (
+      .clk(clk),
+      .enable(start | swap),
+      .test_enable(scan_en),
+      .gated_clk(working_clk)
+    );
+
+    always_ff @(posedge nominal_clk) begin
+      nominal[l] <= write_data;
+    end
+
+    always_ff @(posedge next_clk) begin
+      next[l] <= write_data;
+    end
+
+    always_ff @(posedge integrator_clk) begin
+      integrator[l] <= write_data;
+    end
+
+    always_ff @(posedge working_clk) begin
+      working[l] <= next[l];
     end
   end
 

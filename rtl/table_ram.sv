@@ -3,6 +3,7 @@ module table_ram #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset_n,
+  input  logic                     scan_en,
   input  logic [REQUESTERS-1:0]    request,
   input  logic [REQUESTERS-1:0]    write,
   input  logic [8*REQUESTERS-1:0]  address,
@@ -15,6 +16,7 @@ module table_ram #(
   logic                  selected_write;
   logic [7:0]            selected_address;
   logic [31:0]           selected_data;
+  logic                  macro_clk;
   logic                  macro_select_n;
   logic                  macro_write_n;
   logic [7:0]            macro_address;
@@ -81,15 +83,24 @@ module table_ram #(
     end
   end
 
+  // The macro draws the same power on every clock edge, selected or not, so its clock runs only in
+  // cycles with an access. Port 1 is unused and its clock is tied low.
+  clock_gate macro_gate (
+    .clk         (clk),
+    .enable      (~macro_select_n),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 memory (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (macro_select_n),
     .web0   (macro_write_n),
     .wmask0 (4'hF),
     .addr0  (macro_address),
     .din0   (macro_data),
     .dout0  (macro_read_data),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'h00),
     /* verilator lint_off PINCONNECTEMPTY */

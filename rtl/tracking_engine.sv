@@ -286,6 +286,7 @@ module tracking_engine
     ) bank (
       .clk          (clk),
       .core_reset_n (core_reset_n),
+      .scan_en      (scan_en),
       .request      ({host_request[b], pinv_request[b]}),
       .write        ({host_write, 1'b0}),
       .address      ({host_address, pinv_address}),
@@ -313,6 +314,7 @@ module tracking_engine
     ) bank (
       .clk          (clk),
       .core_reset_n (core_reset_n),
+      .scan_en      (scan_en),
       .request      ({host_request[2+b], stream_request[b], snapshot_request[b]}),
       .write        ({host_write, 1'b0, 1'b1}),
       .address      ({host_address, stream_address, snapshot_address}),

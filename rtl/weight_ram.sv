@@ -23,6 +23,7 @@ module weight_ram (
   logic [31:0] write_data;
   logic        read_prefetch;
   logic        read_chain;
+  logic        macro_clk;
   logic        prefetch_clk;
   logic        chain_clk;
   logic [31:0] macro_data;
@@ -79,15 +80,24 @@ module weight_ram (
     end
   end
 
+  // The macro draws the same power on every clock edge, selected or not, so its clock runs only in
+  // cycles with an access. Port 1 is unused and its clock is tied low.
+  clock_gate macro_gate (
+    .clk(clk),
+    .enable(~select_n),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 macro (
-    .clk0(clk),
+    .clk0(macro_clk),
     .csb0(select_n),
     .web0(write_n),
     .wmask0(4'hF),
     .addr0(address),
     .din0(write_data),
     .dout0(macro_data),
-    .clk1(clk),
+    .clk1(1'b0),
     .csb1(1'b1),
     .addr1(9'd0),
     .dout1(port1_data)
