@@ -26,9 +26,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -few_cells -skip_cell_moves
-}
+repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
 
 # new and resized cells, and the nets on their pins
 set changed {}

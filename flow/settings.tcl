@@ -107,10 +107,13 @@ set routing_layers_signal met1-met4
 set routing_layers_clock met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
-# clock tree and repairs behind it
+# clock tree, derived in the floorplan document
+set cts_load_ratio 0.66
+set cts_leaf_buffer sky130_fd_sc_hd__buf_16
 set cts_max_skew 0.20
 set cts_max_sink_slew 0.25
-set macro_clock_buffer sky130_fd_sc_hd__clkbuf_4
+
+# repairs behind the tree
 set slew_margin 45
 set cap_margin 20
 set setup_margin 0.05
@@ -127,6 +130,9 @@ set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 
 # repair on the routed wires
 set eco_hold_margin 0.05
+# Drivers on the paths that set the block's margin are sized on the routed wires, where their loads
+# are known, up to half a nanosecond of slack.
+set eco_setup_margin 0.50
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

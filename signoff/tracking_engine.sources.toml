@@ -2,8 +2,6 @@
 # each supply is fed at both ends of each of its met5 straps, where the chip's mesh meets the block
 [power]
 sources.VGND = [
-  ["met5", 10.92, 1493.28],
-  ["met5", 3250.94, 1493.28],
   ["met5", 10.92, 1466.08],
   ["met5", 3250.94, 1466.08],
   ["met5", 10.92, 1438.88],
@@ -114,10 +112,6 @@ sources.VGND = [
   ["met5", 3250.94, 24.48],
 ]
 sources.VPWR = [
-  ["met5", 10.92, 1506.88],
-  ["met5", 3250.94, 1506.88],
-  ["met5", 10.92, 1479.68],
-  ["met5", 3250.94, 1479.68],
   ["met5", 10.92, 1452.48],
   ["met5", 3250.94, 1452.48],
   ["met5", 10.92, 1425.28],
