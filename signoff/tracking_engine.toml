@@ -6,6 +6,12 @@ synth = "build/tracking_engine/synth/tracking_engine.v"
 def = "build/tracking_engine/finish/tracking_engine.def"
 gds = "build/tracking_engine/finish/tracking_engine.gds"
 
+# Power on the workload at the power corner, the project's own target from release 1.1. The SRAM
+# share comes from their typical views plus 5 mW each, so the figure is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 155
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tracking_engine/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -31,6 +31,12 @@ figure = "changed_share"
 value = "(cells_added + cells_resized) / synth_cells"
 max = 0.03
 
+# Power on the workload at the power corner, the project's own target from release 1.1. The SRAM
+# share comes from their typical views plus 5 mW each, so the figure is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 155
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
