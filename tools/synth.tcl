@@ -28,6 +28,11 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# the reset bypasses stay one multiplexer each, not merged into the logic that they drive
+set bypasses [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1"]
+if {[llength $bypasses]} {
+    set_dont_touch $bypasses
+}
 synthesize -stages $out/stages
 
 write_netlist $out/$top.v
