@@ -4,6 +4,7 @@
     "rtl/tracking_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/weight_ram.sv",
     "rtl/line_state.sv",

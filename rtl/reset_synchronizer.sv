@@ -18,6 +18,11 @@ module reset_synchronizer (
     end
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : sync_stage2;
+  reset_bypass test_bypass (
+    .test_mode    (test_mode),
+    .reset_in_n   (reset_in_n),
+    .functional_n (sync_stage2),
+    .reset_out_n  (reset_out_n)
+  );
 
 endmodule

@@ -53,6 +53,8 @@ module tracking_engine
   logic             apb_reset_in_clk;
   logic             core_reset_seen;
   logic             apb_reset_seen;
+  logic             core_reset_seen_n;
+  logic             apb_reset_seen_n;
 
   logic             access_valid;
   logic             access_write;
@@ -116,7 +118,12 @@ module tracking_engine
     .data_out (core_reset_sampled)
   );
 
-  assign core_reset_n = test_mode ? rst_n : core_reset_sampled;
+  reset_bypass core_reset_bypass (
+    .test_mode    (test_mode),
+    .reset_in_n   (rst_n),
+    .functional_n (core_reset_sampled),
+    .reset_out_n  (core_reset_n)
+  );
 
   reset_synchronizer port_reset_synchronizer (
     .clk         (clk),
@@ -144,8 +151,22 @@ module tracking_engine
     .data_out (apb_reset_in_clk)
   );
 
-  assign core_reset_seen = test_mode ? !rst_n : !core_reset_in_pclk;
-  assign apb_reset_seen = test_mode ? !presetn : !apb_reset_in_clk;
+  reset_bypass core_reset_seen_bypass (
+    .test_mode    (test_mode),
+    .reset_in_n   (rst_n),
+    .functional_n (core_reset_in_pclk),
+    .reset_out_n  (core_reset_seen_n)
+  );
+
+  reset_bypass apb_reset_seen_bypass (
+    .test_mode    (test_mode),
+    .reset_in_n   (presetn),
+    .functional_n (apb_reset_in_clk),
+    .reset_out_n  (apb_reset_seen_n)
+  );
+
+  assign core_reset_seen = !core_reset_seen_n;
+  assign apb_reset_seen = !apb_reset_seen_n;
 
   // host access
   apb_bridge bridge (
