@@ -9,8 +9,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Port 0 of every macro is clocked by its own clock gate and port 1's clock is tied low, so the
 # macro clock pins are balanced behind their gates like the gated registers.
-clock_tree_synthesis -load_ratio $cts_load_ratio -sink_clustering_buffer $cts_leaf_buffer \
-  -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+clock_tree_synthesis -load_ratio $cts_load_ratio -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 global_connect
 detailed_placement
 

@@ -7,6 +7,19 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# The reset bypasses keep their single multiplexer through every repair, so that no reset port
+# reaches a register in functional mode.
+set bypasses 0
+foreach inst [$block getInsts] {
+  if {[regexp $reset_bypass_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr bypasses
+  }
+}
+if {$bypasses != 5} {
+  error "$bypasses reset bypasses, 5 expected"
+}
+
 # The pass-through stages are held beside their pins. Head logic is not held to its area, since
 # a region is closed to every other cell, clock and repair buffers included.
 foreach side {west east} {

@@ -62,6 +62,7 @@ set table_roles {
 }
 set passthrough_west {^passthrough\.west_stage}
 set passthrough_east {^passthrough\.east_stage}
+set reset_bypass_pattern {bypass\.bypass$}
 set end_strip_min 30.0
 
 # pins
@@ -108,8 +109,7 @@ set routing_layers_clock met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # clock tree, derived in the floorplan document
-set cts_load_ratio 0.66
-set cts_leaf_buffer sky130_fd_sc_hd__buf_16
+set cts_load_ratio 0.70
 set cts_max_skew 0.20
 set cts_max_sink_slew 0.25
 
