@@ -147,6 +147,15 @@ proc repair_round {round} {
     }
   }
 
+  # A0 cells are locked in place as well, since repair_design moved two held flops to fit buffers
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $a0_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+
   global_route -start_incremental
   free_test_ports
   repair_design -slew_margin $screened_slew_margin -cap_margin $cap_margin
@@ -157,6 +166,9 @@ proc repair_round {round} {
   }
   foreach object $held {
     $object setDoNotTouch 0
+  }
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
   }
 
   # only the changed cells move while they are legalized
