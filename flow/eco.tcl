@@ -28,6 +28,9 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
 
+# Slews on the routed wires, since the estimates had left a long APB output net at 1.56 ns.
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+
 # new and resized cells, and the nets on their pins
 set changed {}
 foreach inst [$block getInsts] {

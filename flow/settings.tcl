@@ -133,6 +133,7 @@ set eco_hold_margin 0.05
 # Drivers on the paths that set the block's margin are sized on the routed wires, where their loads
 # are known, up to half a nanosecond of slack.
 set eco_setup_margin 0.50
+set eco_slew_margin 10
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
