@@ -175,3 +175,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# resets in test mode, with scan_en low and the clocks running
+[[extra_bench]]
+top = "tracking_engine_extra_tb"
+files = ["tests/bench/tracking_engine_extra_tb.sv"]
+timescale = "1ns/1ps"
