@@ -2,8 +2,8 @@
 Tracking engine design review
 =====================================
 
-The plan was reviewed in two rounds by readers who had only the requirements and the plan, and who reported only the faults that they could show with a concrete case.
-Findings R1 to R11 come from the first round and S1 to S5 from the second. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
+The plan was reviewed in two rounds by readers who had only the requirements and the plan, and who reported only the faults that they could show with a concrete case. Release 1.1's power changes were reviewed the same way, with their RTL as well.
+Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to T4 come from the review of release 1.1's clock gates, the tied port 1 clock and the new clock tree settings. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +94,23 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. The f
      - serious
      - These writes are refused with an error while the head runs or is pending.
      - bench run config_guard
+   * - T1
+     - The cell area falls from 1,259,792 to 1,201,748 um2 once the center words need no load multiplexer (1,191,722 um2 in the final netlist), and the outline, derived from it at 55%, shrinks from 1,518.96 to 1,486.32 um of height (1,480.88 um in the final netlist). The documents still gave the release 1.0 outline, and the topmost met5 strap pair that the IR-drop feed points named was gone.
+     - serious
+     - The outline stays derived at 55% (4.830 mm2, within the 4.96 mm2 goal), the feed points are written again from the final layout, and the floorplan, specification, integration manual and README give the new outline. The width, the pin sides and the pin order are unchanged, and the hand-off LEF is the reference for the new pin positions.
+     - own floorplan check, sign-off goals and ir checks, hand-off LEF check
+   * - T2
+     - The eight ``WORKING`` words of a head load on the same condition, start or sweep boundary, so their eight clock gates are copies of one another, and each gate's clock pin toggles every cycle.
+     - minor
+     - None. The seven extra gates a head cost about 0.1 mW for the block, against the 155 mW target, and a gate a line keeps each gated net to the 32 registers of one word.
+     - sign-off power check
+   * - T3
+     - The documents named clock gates that do not exist: the table banks' read data registers load through an enable, not behind a gate, and the sizing text still named the load enables of the center words.
+     - minor
+     - The specification and the floorplan document name the gates as the RTL has them: 52 a head, 335 in the block, 20,648 registers behind them.
+     - review of the text against the netlist
+   * - T4
+     - In shift mode ``scan_en`` opens every macro clock gate, while the macro inputs come from registers that shift. A scan load therefore writes the weight RAMs and the table banks at random, as it did in release 1.0, where the macros were clocked every cycle, but the specification now said that a macro sees a clock edge only for an access.
+     - minor
+     - The specification and the integration manual state that a scan load overwrites every SRAM's contents and that the tables must be loaded again after test. The RTL is unchanged.
+     - scan shift simulation (contents not checked)

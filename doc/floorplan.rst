@@ -9,8 +9,8 @@ between the rows. Every macro faces the band with its port 0 edge, and within a 
 mirrored in pairs, so that each gap between macros serves the port 0 side pins of the two macros beside
 it and the other macros abut at their halos. Tuning words leave through the gaps of the north row and
 count bins arrive through the gaps of the south row. The flow derives every position from the head count
-of the netlist (6 to 11). The figures below are for HEADS = 6 (88,775 cells from synthesis) and come
-from the run "Outline at 55% starting utilization".
+of the netlist (6 to 11). The figures below are for HEADS = 6 and release 1.1 (85,421 cells from
+synthesis) and come from the run "Release 1.1: power on the workload".
 
 .. image:: layout_placed.png
    :width: 100%
@@ -33,36 +33,37 @@ at 0.92 um (1.84 um on each layer), plus both halos, and never narrower than 60 
    * - item (HEADS = 6)
      - value
    * - standard cells, scan flops at their scan size
-     - 1,259,792 um2
+     - 1,191,722 um2
    * - macros; halos of 5 um
      - 2,470,081 um2; 102,070 um2
    * - core area: cells / 0.55 + macros + halos
-     - 4,862,682 um2
+     - 4,738,920 um2
    * - north row gap: 66 pins at 0.92 um, plus 2 x 5 um
      - 70.84 um
    * - north row: 3 x 683.10 + 2 x 479.78 + 3 x 70.84 + 2 x 10
      - 3,241.38 um
    * - south row, with gaps of 60 um for 20 bin pins each
      - 3,209.64 um
-   * - core: north row width, height rounded down to 551 rows
-     - 3,241.62 x 1,498.72 um (4.858 mm2)
+   * - core: north row width, height rounded down to 537 rows
+     - 3,241.62 x 1,460.64 um (4.735 mm2)
    * - die, with a 10.12 um margin
-     - 3,261.86 x 1,518.96 um (4.955 mm2), aspect 2.15
+     - 3,261.86 x 1,480.88 um (4.830 mm2), aspect 2.20
    * - band as placed, between the row halos
-     - 433.60 to 1,083.46 um (649.86 um)
+     - 433.60 to 1,042.06 um (608.46 um)
    * - cells over the band
-     - 59.8%
+     - 60.4%
    * - utilization at placement start (cells over core less macros and halos)
-     - 54.8%
+     - 55.0%
 
-A 2:1 core of the same area would be 3,118 um wide and could not hold a row. The utilization script reads
-54.8% rather than 55% because the halos of macros flush with the core's north, south and east edges lie
-partly outside the core, which adds about 22,000 um2 of free area. The spare width of the shorter south
-row goes to its gaps, so both rows have 70.84 um gaps. Of the free area, 91.6% lies in the band and the
-rest in the row gaps and above the shorter table banks.
+A 2:1 core of the same area would be 3,079 um wide and could not hold a row. The utilization script reads
+55.0%: the halos of macros flush with the core's north, south and east edges lie partly outside the core,
+which adds about 22,000 um2 of free area, and rounding the height down to whole rows takes about as much
+away. The spare width of the shorter south row goes to its gaps, so both rows have 70.84 um gaps. Of the
+free area, 91.1% lies in the band and the rest in the row gaps and above the shorter table banks.
 
-Earlier outlines of the same netlist are kept in the run records: two rows with a gap west of every
-macro and 1.84 um pins on met2 alone (5.471 mm2, 44.7%, band at 54%), and three rows at 55% overall,
+Release 1.0's netlist, with the load multiplexers of the center words, gave 1,259,792 um2 of cells and an
+outline of 3,261.86 x 1,518.96 um (4.955 mm2, 551 rows). Earlier outlines of that netlist are kept in the
+run records: two rows with a gap west of every macro and 1.84 um pins on met2 alone (5.471 mm2, 44.7%, band at 54%), and three rows at 55% overall,
 which overflowed global routing.
 
 Macro placement
@@ -139,10 +140,10 @@ Band and head areas
 
 The band is split at the height that gives each half the same area per head, three heads in each half at
 HEADS = 6. Half of each row's heads (rounded up) lie west of the shared slot. The slot spans both halves
-and its width is the band width times the share of cells that belong to no head (13.8%, 440.37 um), so
+and its width is the band width times the share of cells that belong to no head (14.9%, 474.83 um), so
 the slot and the head areas start at one density. The end strips hold the pass-through stages in their
 top third at the head regions' density budget of 62%, but are at least 30 um wide. The stages take
-5,497 um2, so the strips are 30.36 um, and the rest of each strip is open to the bridge, the stream and
+5,495 um2, so the strips are 30.36 um, and the rest of each strip is open to the bridge, the stream and
 the port cells.
 
 Synthesis keeps the hierarchy only in register names. Each head's registers are found by name, and the
@@ -163,31 +164,31 @@ Every head area is budgeted at 62% at placement start.
      - cells (um2)
      - density
    * - 0
-     - 296,827
-     - 180,836
-     - 60.9%
+     - 274,423
+     - 168,363
+     - 61.4%
    * - 1
-     - 296,827
-     - 179,731
-     - 60.6%
+     - 274,423
+     - 168,395
+     - 61.4%
    * - 2
-     - 296,827
-     - 181,223
-     - 61.1%
+     - 274,423
+     - 169,561
+     - 61.8%
    * - 3
-     - 296,827
-     - 181,981
-     - 61.3%
+     - 274,423
+     - 169,420
+     - 61.7%
    * - 4
-     - 296,827
-     - 179,938
-     - 60.6%
+     - 274,423
+     - 169,195
+     - 61.7%
    * - 5
-     - 296,827
-     - 180,443
-     - 60.8%
+     - 274,423
+     - 169,601
+     - 61.8%
 
-The cells of no head take 175,641 um2. The placer target density is 0.60, and the placer raises it to
+The cells of no head take 177,186 um2. The placer target density is 0.60, and the placer raises it to
 0.61, the least that the band holds.
 
 Pins
@@ -251,40 +252,69 @@ Clock structure
 ===============
 
 The core clock enters on the west edge at the band's middle, and the tree builder grows the tree from
-that pin over the band, with a skew limit of 0.20 ns and a sink slew aim of 0.25 ns at the slow corner.
-The SRAMs give read data after the falling edge, so their clock pins are taken off the clock net before
-the tree is built. Afterwards each macro clock pin gets its own ``clkbuf_4`` beside it, outside the halo,
-fed from the net above the nearest ungated leaf. The tree is balanced, so that net arrives within the
-tree's skew of the registers that capture the read data. The two pins of a macro lie at opposite
-corners, so hanging them on a register leaf would pull up to 1.4 mm of wire onto it (run record "Timing
-of the routed layout closed at sign-off"). Port 1 of every macro is unused, but its clock stays
-connected, since a tied clock pin would leave the macro unclocked in the timer. Where the place beside
-a pin lies in an abutted neighbour's halo, which is the case for the port 1 clock pins of abutted
-macros, the buffer stands at the macro's band edge below the pin, about 400 um of clock wire away.
+that pin over the band. Every macro's port 0 clock comes from its own clock gate in the wrapper and its
+port 1 clock is tied low, so the macro clock pins are sinks behind gates like the gated registers, and
+the tree balances each macro's gate against the gates of the registers that capture its read data.
 ``pclk`` serves only the bridge at the west end and gets a small tree of its own.
+
+Of the 28,413 registers on ``clk``, 20,648 lie behind 335 clock gates: the line sums, the line
+state's center and integrator words, the weight RAMs' read data registers and others. The clock pins of
+the other 7,765 registers and of the 335 gates toggle every cycle.
+The tree's settings follow from these counts and from the band:
+
+* The clock slew limit at registers is 150 ps at the typical corner. In release 1.0 the leaves aimed at
+  162.8 ps at the slow corner and sign-off read 117.3 ps at the typical one after routing, 0.72 of the
+  aim. A slow corner aim of 190 ps (``-load_ratio 0.70``) so gives about 137 ps. At that aim a leaf
+  drives about 16 registers, against 12 in release 1.0, so the tree needs fewer leaves, buffers and wire.
+* The band is 3.2 mm long and the clock pin lies at its west end, so the tree's trunk has to cross the
+  whole band. Inverters from the library, which the tree builder picks by default, reach across it
+  faster than clock buffers: trees built of ``clkbuf_8`` and ``clkbuf_16`` alone were 1.4 to 1.7 ns later.
+  The leaves are the library's choice too: a ``buf_16`` at every leaf gave 17% more buffers for the
+  same latency.
+* The skew limit stays at 0.20 ns, because a larger one saved buffers but added latency in a trial.
+
+The tree builder's result moves with the placement. An earlier choice, an aim of 179 ps with a
+``buf_16`` at every leaf, gave 3,351 buffers on one placement of release 1.1 and 3,757 on the next, after
+a small change to the reset logic, so the settings were judged again on the final placement (run record
+"Release 1.1: power on the workload").
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - figure (slow corner, placement wires, run "Outline at 55% starting utilization")
-     - ``clk``
-     - ``pclk``
+   * - figure (slow corner, placement wires)
+     - ``clk``, release 1.0
+     - ``clk``, release 1.1
+     - ``pclk``, release 1.1
    * - sinks
      - 28,413
+     - 28,423
      - 89
    * - clock buffers
      - 3,700
-     - 31
+     - 2,757
+     - 14
+   * - levels
+     - 14 to 17
+     - 12 to 16
+     - 6
    * - latency
      - 3.24 to 3.31 ns
-     - 1.74 to 1.75 ns
+     - 3.31 to 3.46 ns
+     - 1.48 to 1.49 ns
    * - skew of the tree
      - 64 ps
-     - 8 ps
+     - 153 ps
+     - 7 ps
    * - largest slew at a register
      - 162 ps
-     - 103 ps
+     - 180 ps
+     - 111 ps
+
+The release 1.0 tree took the macro clock pins off the net before it was built and gave each a
+``clkbuf_4`` of its own afterwards, fed from the net above the nearest ungated leaf. That step is gone
+with the macro clock gates. The trials behind these settings, and the figures at sign-off, are in the
+run record "Release 1.1: power on the workload".
 
 After the tree the port budgets are read again, so that they count from the mean clock arrival, and
 setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a

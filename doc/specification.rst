@@ -358,12 +358,13 @@ Memories
      - 16 words a head, 176 of 256 words at ``HEADS`` = 11
 
 Only port 0 (read and write) of each macro is used. Its pins lie on the bottom edge and the lower part of the left edge, and each macro is placed in its drawn orientation or mirrored so that this edge faces the band of its logic.
-Port 1 of every macro is tied off: ``csb1`` high, ``clk1`` to the macro's clock, ``addr1`` zero.
+Port 1 of every macro is tied off: ``csb1`` high, ``clk1`` low, ``addr1`` zero.
+Port 0's clock comes from a clock gate in the wrapper, enabled in every cycle in which the wrapper selects the macro (``csb0`` low), so in functional mode the macro sees a clock edge only for an access.
 Each wrapper grants port 0 to one requester a cycle in the fixed priority of the table, so two requests never meet on one macro and a read always returns a whole word.
 The outcomes at the ports where requests meet are given in "Tracking engine interface, section Where requests meet".
 
 Every macro's read data is registered in its wrapper on the rising edge after the read, because the macro gives read data after the falling edge.
-That path has half a period less setup uncertainty, 4.51 ns, for the macro's access time and the wire, so the read data register is placed next to the macro's data pins and the macro's clock pin is balanced against it.
+That path has half a period less setup uncertainty, 4.51 ns, for the macro's access time and the wire, so the read data register is placed next to the macro's data pins, and the clock tree balances the macro's clock gate against the clock of that register.
 
 Weight RAM
 ----------
@@ -551,7 +552,17 @@ Signals stay on met1 to met4.
 Static IR drop is at most 3% on each rail at ss_100C_1v60, which is 48 mV on 1.60 V, with each SRAM taken at 5 mW, or 3.13 mA.
 At ``HEADS`` = 6 the 10 macros draw 31.3 mA. The cells' current comes from the activity of the workload run.
 
-Port 1 of every SRAM is unused, but its clock pin toggles every cycle, since a tied clock would leave the macro unclocked in the timer. The typical view charges 13.81 pJ for each edge of ``clk1`` on a weight RAM and 9.59 pJ on a table bank, whether the port is selected or not, the same as ``clk0``. At 104 MHz that is 2.87 mW a weight RAM and 1.99 mW a table bank, 25.2 mW for the ten macros, or half of their 50.6 mW of pin power. The ten ``clk1`` buffers add 0.21 mW. The block's power on the workload is 195.7 mW at ss_100C_1v60, of which 100.6 mW are the macros (their pin power and 5 mW each), so port 1's clock is 13% of it (sign-off power check of the run "Outline at 55% starting utilization", figures from the typical SRAM view and therefore estimates). Gating ``clk1`` needs an RTL change and is left to a later power job.
+The typical SRAM views charge the same energy for every clock edge, whether the port is selected or not: 13.81 pJ an edge on a weight RAM and 9.59 pJ on a table bank, for each of ``clk0`` and ``clk1``.
+Clocked every cycle at 104 MHz, each port cost 2.87 mW a weight RAM and 1.99 mW a table bank, 50.4 mW for the ten macros.
+Port 1 is unused, so its clock is tied low, and port 0 is clocked only in cycles with an access, which are a few percent of all cycles on the workload.
+
+The nominal, working and next centers and the integrator of each line load at most once a sweep or on a host write.
+Each of these 32-bit words therefore has its own clock gate, enabled by its load condition, as the line sums already had.
+A head has 52 clock gates: 32 for these words, 16 for the sums, one for each of the weight RAM's two read data registers and one for its macro, and one more in the correlator's weight registers.
+
+The block's power on the workload at ss_100C_1v60 is given, before and after these changes, in the run record "Release 1.1: power on the workload".
+The SRAMs' share comes from their typical views, plus 5 mW each as the requirements assume, so it is an estimate.
+The project's target for release 1.1 is at most 155 mW, and both sign-off configurations hold the power figure to it.
 
 Scan and test
 =============
@@ -560,12 +571,13 @@ Every flop except the synchronizers' first stages is a muxed-D scan flop, swappe
 There are 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk`` (``scan_in[16]``), and no chain crosses a domain.
 At ``HEADS`` = 6 the ``clk`` chains hold about 1,780 flops each, so one load takes about 71 us at 25 MHz.
 Clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed by the reset port when ``test_mode`` is set.
-Clock gates are placed in ``line_state`` (one per line and bank), in the correlator's weight registers and in the shared unit.
+Clock gates are placed in ``line_state`` (one per line and bank for the sums and one per line and word for the centers and the integrator), in each macro wrapper for the macro's clock, in the weight RAM for its two read data registers, in the correlator's weight registers, in the shared unit and in the result stream.
+In shift mode every macro clock gate is open while the macro inputs come from shifting registers, so a scan load writes the SRAMs at random. The weights and tables must be loaded again after test, as in release 1.0, whose macros were clocked every cycle.
 
 Floorplan
 =========
 
-The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of 2.15:1 with its long edges north and south, derived from the cell area of the first synthesis at 55% starting utilization: 4.955 mm2 of die against the 4.96 mm2 that 55% allows. The longer macro row sets the core width, and the macros of a row share gaps in pairs, so that 92% of the free area lies in the logic band, which is 60% full at placement start.
+The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of 2.20:1 with its long edges north and south, derived from the cell area of the synthesis at 55% starting utilization: 4.830 mm2 of die in release 1.1, against the 4.96 mm2 goal (release 1.0's netlist, without the clock gates of the center words, gave 4.955 mm2). The longer macro row sets the core width, and the macros of a row share gaps in pairs, so that 91% of the free area lies in the logic band, which is 60% full at placement start.
 Utilization is standard-cell area over core area less macros and their halos, and each head region has its own density budget as well as the global figure.
 Each head's logic is placed beside its weight RAM, its bins enter from the south edge and its tuning words leave at the north edge, the pass-through crosses from west to east, and the heads follow each other in ring order.
 
@@ -573,8 +585,9 @@ Sizing
 ======
 
 A head costs about 12,800 cells, 4,090 registers and 19 clock gates, and the shared unit, bridge, stream and pass-through about 11,900 cells, as synthesized at ``HEADS`` = 6 (88,775 cells). Registers and clock gates are counted by name, and the logic between registers by the floorplan's assignment of cells to heads.
+Release 1.1 puts each line-state word and each macro clock behind a clock gate (see Power), which gives a head 52 clock gates and the block 85,421 cells from synthesis.
 Line state holds 3,088 of a head's registers. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 registers in all.
-Most of the rest of a head's cells are the chain's read select over the 128 line-state words, the load enables of the center words and the 16-way select of the sums at a dwell end.
+Most of the rest of a head's cells are the chain's read select over the 128 line-state words and the 16-way select of the sums at a dwell end. In release 1.0 the load enables of the center words were among them too.
 ``HEADS`` may be set from 6 to 11 and is set to the count that comes nearest 90,000 cells. Six heads give 88,695 cells and seven give 102,685 (see the run record "Trial synthesis and the head count"), so ``HEADS`` is 6, with ten macros: six weight RAMs and the four table banks.
 The outline is derived from the same synthesis in "Tracking engine floorplan".
 
