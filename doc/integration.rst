@@ -3,7 +3,7 @@ Tracking engine integration
 =============================
 
 The tracking engine, ``tracking_engine``, is delivered to the chip as one flat hard block on sky130hd. Its
-outline is 3,261.86 x 1,518.96 um (4.955 mm2), with the long edges north and south. Its signals are routed on
+outline is 3,261.86 x 1,480.88 um (4.830 mm2), with the long edges north and south. Its signals are routed on
 met1 to met4 and every one of its pins lies on the die edge. Met5 belongs to the chip's power mesh, and the
 block's own met5 straps, which cross the whole core, are its supply pins ``VPWR`` and ``VGND``. The block runs
 on two clocks, ``clk`` at 104 MHz and ``pclk`` at 25 MHz, which are asynchronous to each other, and it carries
@@ -88,7 +88,8 @@ layer. The pins of the north and south edges alternate between met2 and met4 wit
 starting on met2, at a nominal pitch of 0.92 um (1.84 um on each layer). Each pin is moved to the nearest
 track of its layer, which lies at 0.23 um plus a multiple of 0.46 um on met2 and at 0.46 um plus a multiple of
 0.92 um on met4, so two neighbouring pins of a group are 0.69 or 1.15 um apart. The pins of the west and east
-edges are on met3.
+edges are on met3, at a nominal pitch of 1.36 um, and each is moved to the nearest met3 track (0.34 um plus a
+multiple of 0.68 um), so a long group can hold one step of 2.04 um between two neighbouring pins.
 
 .. list-table::
    :header-rows: 1
@@ -122,11 +123,13 @@ edges are on met3.
        ``res_tid[0]`` to ``[3]``, ``res_tready`` and ``res_tvalid``.
 
 The pin script derives every position from the macro rows, so the positions move whenever the floorplan
-does, and the LEF of the grade in use is the reference for them. For the A0 database of the run "Outline at
-55% starting utilization" the check of the views reported the positions below (run record "Hand-off
-views"). Positions run along the edge from the die's lower left corner, to the centres of the pins. Each
-row has three gaps at HEADS = 6, and the tuning words and the bins of a pair of heads pass through gaps at
-the same places in the two rows.
+does, and the LEF of the grade in use is the reference for them. For the A0 database of release 1.1 the
+check of the views reported the positions below, and the same for the screened grade (run record "Release
+1.1: power on the workload"). Positions run along the edge from the die's lower left corner, to the centres
+of the pins. Each row has three gaps at HEADS = 6, and the tuning words and the bins of a pair of heads pass
+through gaps at the same places in the two rows. The north and south positions are those of release 1.0,
+and the west and east groups moved down with the logic band. The step of 2.04 um falls between
+``apb_pwdata[17]`` and ``[18]`` and between ``raw_out_data[111]`` and ``[112]``.
 
 .. list-table::
    :header-rows: 1
@@ -200,28 +203,28 @@ the same places in the two rows.
    * - ``raw_in_valid``, ``raw_in_data``
      - west
      - met3
-     - 825.860
-     - 1,010.820
+     - 794.580
+     - 979.540
    * - ``clk`` to ``apb_pwrite``
      - west
      - met3
-     - 627.300
-     - 752.420
+     - 606.220
+     - 732.020
    * - ``scan_en`` to ``scan_out[16]``
      - west
      - met3
-     - 506.260
-     - 553.860
+     - 496.060
+     - 543.660
    * - ``raw_out_valid``, ``raw_out_data``
      - east
      - met3
-     - 804.100
-     - 989.060
+     - 776.220
+     - 961.860
    * - ``res_tdata[0]`` to ``res_tvalid``
      - east
      - met3
-     - 528.020
-     - 708.900
+     - 514.420
+     - 695.300
 
 Clocks and resets
 =================
@@ -256,10 +259,16 @@ and each domain sees the other's reset through a synchronizer. The resets need n
 does at the ports, and to an APB access that it cuts, is given in "Tracking engine interface, section
 Resets".
 
-Each clock enters at one pin on the west edge and drives the block's own tree. The timing models give the
-tree's insertion delay as clock tree arcs of ``clk`` and ``pclk``, and the chip's tree must treat each pin as a
-sink with that delay, so that the block's registers and the chip's registers that exchange data with them
-are balanced.
+Each clock enters at one pin on the west edge and drives the block's own tree. Each SRAM's port 0 clock pin
+is driven by a clock gate inside the block, and port 1's clock pin is tied low, so the chip's tree sees only
+the ``clk`` and ``pclk`` pins. The timing models give the tree's insertion delay as clock tree arcs of ``clk``
+and ``pclk``, and the chip's tree must treat each pin as a sink with that delay, so that the block's
+registers and the chip's registers that exchange data with them are balanced.
+
+While the scan chains shift, every macro clock gate is open and the macro inputs come from shifting
+registers, so a scan load overwrites the SRAMs at random, as it did in release 1.0, whose macros were clocked
+every cycle. After test the weight RAMs and both pseudo-inverse banks must be written again, and the
+snapshot banks hold no valid record until the solves write them again.
 
 Port budgets
 ============
@@ -318,8 +327,8 @@ more weakly than by ``sky130_fd_sc_hd__buf_4``, and every output can drive at le
      - 10.0
      - tester
 
-The first six rows are the targets of the specification, locked in the block's sign-off limits, and the block
-met them at sign-off at every corner (run record "Outline at 55% starting utilization"). The scan rows give
+The first six rows are the targets of the specification, locked in the block's sign-off limits, and both
+grades met them at every corner (run record "Release 1.1: power on the workload"). The scan rows give
 each scan port a quarter of its chain's clock. ``rst_n`` and ``presetn`` have no budget against a clock. They
 are bounded by one core period (9.615 ns) from the port in ``func``, and by 30 ns in ``shift``, where they
 bypass their synchronizers and the tester drives them like the scan inputs.
@@ -329,11 +338,12 @@ the single-file SDC this arrival is that of one register, the clock pin nearest 
 corners, named by ``-reference_pin``. With the timing models the chip sees only the clock pin, so a check of
 the block's ports with the models alone must move each budget by that register's clock arrival: an input
 delay by its late arrival (or its early arrival for the minimum), an output delay by minus its early arrival
-(or minus its late arrival for the minimum). The arrivals are those below (run record "Hand-off views"). The
-ECO's buffers change the loads of the tree's leaf nets slightly, so the screened grade has another ``clk``
-reference register, ``head[2].unit.lines.line_sums[4].bank_sums[0].value[91]`` against A0's
-``head[3].unit.lines.line_sums[6].bank_sums[1].value[78]``; ``pclk``'s is ``bridge.apb_prdata[3]`` in both. Once the chip's tree balances the block's clock pins as required above, its own
-registers arrive at the same time, and the budgets hold as written between them and the block's pins.
+(or minus its late arrival for the minimum). The arrivals are those below (run record "Release 1.1: power on
+the workload"). The ECO's buffers change the loads of the tree's leaf nets slightly, so the screened grade
+has another ``clk`` reference register, ``head[3].unit.lines.line_sums[1].bank_sums[0].value[14]`` against
+A0's ``head[2].unit.lines.integrator[154]``. The ``pclk`` reference register is ``bridge.held_address[8]`` in
+both grades. Once the chip's tree balances the block's clock pins as required above, its own registers
+arrive at the same time, and the budgets hold as written between them and the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -344,34 +354,35 @@ registers arrive at the same time, and the budgets hold as written between them 
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, A0
-     - 3.438 / 3.800
-     - 1.881 / 2.079
-     - 1.254 / 1.385
+     - 3.498 / 3.866
+     - 1.925 / 2.128
+     - 1.286 / 1.422
    * - ``pclk``, A0
-     - 1.876 / 2.073
-     - 1.015 / 1.121
-     - 0.670 / 0.741
+     - 1.598 / 1.767
+     - 0.873 / 0.965
+     - 0.576 / 0.636
    * - ``clk``, screened
-     - 3.441 / 3.803
-     - 1.883 / 2.081
-     - 1.255 / 1.387
+     - 3.500 / 3.869
+     - 1.926 / 2.129
+     - 1.287 / 1.422
    * - ``pclk``, screened
-     - 1.877 / 2.075
-     - 1.016 / 1.123
-     - 0.670 / 0.741
+     - 1.588 / 1.756
+     - 0.868 / 0.960
+     - 0.573 / 0.633
 
 The models carry the block's own derates in their setup and hold checks: 5% on cells and wires, and 10% on
 the SRAMs, whose views are typical only. Their delay arcs, from a clock pin to an output and along the clock
 tree, are not derated. The chip must therefore derate the block's instance by 5% early and late with
 ``set_timing_derate -cell_delay``, as it derates its own cells, and must not derate the model's checks
 (``-cell_check``) again. Timed so, with the budgets above, the models give the slack of every port group
-within 7.2 ps (A0) and 7.8 ps (screened) of the block's flat timing with its SPEF at every corner (run record
-"Hand-off views").
+within 7.8 ps of the block's flat timing with its SPEF at every corner, in both grades (run record "Release
+1.1: power on the workload").
 
 That flat timing takes no credit for clock reconvergence, because a chip register that times against the
 block is never clocked through the block's own tree. The block's sign-off timing takes it, along the common
 part of the tree from ``clk`` to the reference register and the launching or capturing register, and so reads
-the output ports better than a chip with the models will (see the run record for the figures).
+the output ports better than a chip with the models will (``make handoff`` logs both readings for each port
+group in the grade's check_handoff.log).
 
 Pass-through
 ============
@@ -397,9 +408,10 @@ Power
 =====
 
 ``VPWR`` and ``VGND`` are the block's only supplies, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them
-inside the block. Their pins are the horizontal met5 straps of the block's grid, 55 for each net and 1.6 um
-wide. Each net's straps lie at a pitch of 27.2 um, the two nets alternate 13.6 um apart, and every strap runs
-across the whole core width, from 10.12 to 3,251.74 um from the die's west edge. The LEF gives their shapes.
+inside the block. Their pins are the horizontal met5 straps of the block's grid, 53 for ``VPWR`` and 54 for
+``VGND``, each 1.6 um wide. Each net's straps lie at a pitch of 27.2 um, the two nets alternate 13.6 um apart,
+and every strap runs across the whole core width, from 10.12 to 3,251.74 um from the die's west edge. The LEF
+gives their shapes.
 The chip's met5 mesh must meet every strap at both of its ends, at the block's west and east core edges,
 because that is where the block's IR-drop analysis feeds it (signoff/tracking_engine.sources.toml, written
 from the routed DEF by ``make power-sources``). A chip mesh at the same pitch can continue the straps straight
@@ -407,12 +419,14 @@ across the block.
 
 The static IR-drop limit is 3% on each rail at ss_100C_1v60 (48 mV on 1.60 V), and the drops of the chip's
 mesh and of the block's grid add. The block's share is 1% (16 mV) from the ends of its straps to its cells,
-and the chip's mesh takes the other 2% (32 mV) up to those ends. The block's grid measured 12.8 mV on ``VPWR``
-(0.80%) and 13.2 mV on ``VGND`` (0.83%), fed at the 110 strap ends of each net, with 195.7 mW drawn on the
-bench's workload and each SRAM taken at 5 mW, in A0's whole sign-off (run record "A0 sign-off from a clean
-checkout"). The screened grade measured the same drops, 12.8 and 13.2 mV, at 195.9 mW (run record "Screened
-grade: first whole sign-off"). The chip's mesh must carry that current, 122 mA at 1.60 V, to the block. The block's own sign-off still holds it to the 3% of the specification, so a later run of the
-block that measures more than 1% must be reported to the chip as a change of the share.
+and the chip's mesh takes the other 2% (32 mV) up to those ends. In A0's sign-off the block's grid measured
+7.7 mV on ``VPWR`` (0.48%) and 7.5 mV on ``VGND`` (0.47%), fed at the 106 strap ends of ``VPWR`` and the 108
+of ``VGND``, with 111.4 mW drawn on the bench's workload, and the screened grade measured 7.6 and 7.4 mV at
+111.9 mW (run record "Release 1.1: power on the workload"). The chip's mesh must carry that current, 70 mA
+at 1.60 V, to the block. Of that power, 50.3 mW are the SRAMs, taken as their pin power from the typical
+view and 5 mW each. The block's own
+sign-off still holds it to the 3% of the specification, so a later run of the block that measures more than
+1% must be reported to the chip as a change of the share.
 
 What rests on typical SRAM views
 ================================
@@ -422,9 +436,9 @@ derate. The following are therefore estimates:
 
 * every path in the block that starts or ends at a macro, and so the block's internal slack at every corner;
 * the models' minimum period and pulse width of ``clk`` where a macro's path sets them, and the small load of
-  the macro clock pins on the tree, which enters the clock tree arcs;
-* the SRAM power, 5 mW a macro as the specification assumes, and with it the IR drop and the supply current
-  above.
+  each macro clock pin on the clock gate that drives it, which enters the clock tree arcs;
+* the SRAM power, which is their pin power from the typical view and 5 mW a macro as the specification
+  assumes, and with it the IR drop and the supply current above.
 
 No port path of the block passes through a macro, since every macro's read data is registered beside it, so
 the port timing of the models rests on the cell libraries of each corner.

@@ -554,13 +554,13 @@ At ``HEADS`` = 6 the 10 macros draw 31.3 mA. The cells' current comes from the a
 
 The typical SRAM views charge the same energy for every clock edge, whether the port is selected or not: 13.81 pJ an edge on a weight RAM and 9.59 pJ on a table bank, for each of ``clk0`` and ``clk1``.
 Clocked every cycle at 104 MHz, each port cost 2.87 mW a weight RAM and 1.99 mW a table bank, 50.4 mW for the ten macros.
-Port 1 is unused, so its clock is tied low, and port 0 is clocked only in cycles with an access, which are a few percent of all cycles on the workload.
+Port 1 is unused, so its clock is tied low, and port 0 is clocked only in cycles with an access, so the SRAMs' pin power on the workload fell to 0.3 mW in release 1.1.
 
 The nominal, working and next centers and the integrator of each line load at most once a sweep or on a host write.
 Each of these 32-bit words therefore has its own clock gate, enabled by its load condition, as the line sums already had.
 A head has 52 clock gates: 32 for these words, 16 for the sums, one for each of the weight RAM's two read data registers and one for its macro, and one more in the correlator's weight registers.
 
-The block's power on the workload at ss_100C_1v60 is given, before and after these changes, in the run record "Release 1.1: power on the workload".
+The block's power on the workload at ss_100C_1v60 is 111.4 mW for A0 and 111.9 mW for the screened grade in release 1.1, against 195.7 mW in release 1.0. The run record "Release 1.1: power on the workload" gives it by group before and after these changes.
 The SRAMs' share comes from their typical views, plus 5 mW each as the requirements assume, so it is an estimate.
 The project's target for release 1.1 is at most 155 mW, and both sign-off configurations hold the power figure to it.
 

@@ -234,3 +234,43 @@ area without the SRAM macros.
      - none
      - 0
      - 1.43
+   * - :doc:`power_1_1` A0, release 1.1, first layout with the clock gates
+     - sign-off power, ir, slack, clocks, electrical, constrained, macros: power 113.4 mW, ir failed on stale feed points
+     - +0.416
+     - 0
+     - +0.097
+     - none
+     - not run
+     - 1.36
+   * - :doc:`power_1_1` A0, release 1.1, second layout (tree with ``buf_16`` leaves, routed-wire sizing)
+     - sign-off, every check: crossings failed on the reset bypass, stopped before DRC
+     - met, not read
+     - 0
+     - met, not read
+     - none
+     - not run
+     - not read
+   * - :doc:`power_1_1` A0, release 1.1, reset bypass kept
+     - sign-off, every check: electrical failed, one pin at 1.561 ns, stopped
+     - met, not read
+     - 0
+     - met, not read
+     - none
+     - not run
+     - not read
+   * - :doc:`power_1_1` A0, release 1.1, slews repaired on the routed wires
+     - sign-off, every check: 18 passed, then the run was killed for memory before DRC and LVS
+     - +0.576
+     - 0
+     - +0.134
+     - none
+     - not run
+     - 1.35
+   * - :doc:`power_1_1` A0 and screened grade, release 1.1, recording runs on the same build
+     - sign-off of the recorded figures, ``--record``: 13 and 17 checks passed
+     - +0.576 / +0.437
+     - 0
+     - +0.134 / +0.114
+     - none
+     - not run
+     - 1.35 / 1.37
