@@ -334,6 +334,16 @@ ended with no pin over the limit. Sign-off's frozen check passed (7 of 7) and it
 instances changed (limit 3%), no cell moved or removed. The screened grade draws 111.9 mW, within the goal.
 Its scan order, its equivalence to A0 and to the RTL, its hold buffer share and its scan shift passed.
 
+Hand-off views
+==============
+
+``make handoff`` rebuilt every view of both grades from the working build's databases in 5 minutes 11
+seconds (with two sign-off runs on the machine) and each check passed: the abstract LEF against the
+layout, the standalone SDCs against the project's constraints, and at each of the three corners the
+Liberty model against the block's flat timing for the 8 port groups, within 7.8 ps against a margin of
+20 ps in both grades. The integration manual takes its pin positions, clock references and model figures
+from these logs.
+
 Sign-off runs of the working build
 ==================================
 
