@@ -274,3 +274,19 @@ area without the SRAM macros.
      - none
      - not run
      - 1.35 / 1.37
+   * - :doc:`release_1_1` A0, release 1.1, make signoff from a clean checkout of d6f8c0d, ``--release``
+     - sign-off, every check: SIGNOFF PASS, 30 passed
+     - +0.576
+     - 0
+     - +0.134
+     - none
+     - 0
+     - 1.35
+   * - :doc:`release_1_1` screened grade, release 1.1, the same make signoff
+     - sign-off, every check: SIGNOFF PASS, 31 passed
+     - +0.437
+     - 0
+     - +0.114
+     - none
+     - 0
+     - 1.37
