@@ -17,10 +17,20 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# the grade's SDC reads the functional mode's files, and a line that can't run is only a warning here,
+# so a missing clock stops synthesis rather than leaving it to build for area
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints/func] $::env(SYNTH_SDC)
+foreach clock {clk pclk} {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+        error "synthesis: no clock $clock after reading $::env(SYNTH_SDC)"
+    }
+}
 
-# aim at 85% of the period, because synthesis otherwise spends every spare picosecond on area and placement finds none
-set_layout_estimate -figures {aim 0.85}
+# Aim at 85% of the period, because synthesis otherwise spends every spare picosecond on area and placement
+# finds none. The port budgets count from the mean clock arrival at the registers once the tree is built, so
+# the tree's latency is left out at the ports; counted, it takes the tuning word outputs out of reach at
+# 8.333 ns and synthesis then relaxes the whole clock.
+set_layout_estimate -figures {aim 0.85 latency 0}
 
 # an instantiated clock gate that is held open would be removed without this
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]

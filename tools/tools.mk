@@ -5,6 +5,7 @@ EQCHECK_WALL_S ?= 3600
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 SCAN_SHIFT_SCRIPT := tools/scan_shift.sh
+SCAN_LOAD_SCRIPT := tools/scan_load.sh
 RESET_CHECK_SCRIPT := tools/reset_xcheck.sh
 BENCH_SCRIPT := tools/bench.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
