@@ -1,7 +1,7 @@
 proc read_timing_views {} {
-  global slow_lib macro_libs sdc_file platform_dir
+  global slow_lib macro_libs_slow sdc_file platform_dir
   read_liberty $slow_lib
-  foreach lib $macro_libs {
+  foreach lib $macro_libs_slow {
     read_liberty $lib
   }
 }
@@ -17,13 +17,13 @@ proc load_stage {stage} {
 
 # both timing corners, for the stages from the clock tree on
 proc load_corners {stage} {
-  global build_dir design sdc_file platform_dir threads slow_lib fast_lib macro_libs
+  global build_dir design sdc_file platform_dir threads slow_lib fast_lib macro_libs_slow macro_libs_fast
   set_thread_count $threads
   define_corners slow fast
   read_db $build_dir/$stage/$design.odb
-  foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
+  foreach corner {slow fast} lib [list $slow_lib $fast_lib] macro_set [list $macro_libs_slow $macro_libs_fast] {
     read_liberty -corner $corner $lib
-    foreach macro_lib $macro_libs {
+    foreach macro_lib $macro_set {
       read_liberty -corner $corner $macro_lib
     }
   }
