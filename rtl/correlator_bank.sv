@@ -13,6 +13,9 @@ module correlator_bank (
   input  logic             accept_first,
   input  logic             weight_fill,
   input  logic [31:0]      prefetch_word,
+  output logic             ahead_valid,
+  output logic [2:0]       ahead_line,
+  output logic             ahead_bank,
   output logic             dwell_valid,
   output logic [2:0]       dwell_line,
   output logic             dwell_bank,
@@ -152,6 +155,11 @@ module correlator_bank (
       end
     end
   end
+
+  // the dwell that ends next, a cycle before dwell_valid
+  assign ahead_valid = product_valid & product_last;
+  assign ahead_line = product_line;
+  assign ahead_bank = product_bank;
 
   always_ff @(posedge clk) begin
     dwell_line <= product_line;

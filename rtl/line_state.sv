@@ -11,6 +11,9 @@ module line_state
   input  logic                   clk,
   input  logic                   core_reset_n,
   input  logic                   scan_en,
+  input  logic                   ahead_valid,
+  input  logic [2:0]             ahead_line,
+  input  logic                   ahead_bank,
   input  logic                   dwell_valid,
   input  logic [2:0]             dwell_line,
   input  logic                   dwell_bank,
@@ -45,9 +48,30 @@ module line_state
   logic                           write_nominal;
   logic                           write_next;
   logic                           write_integrator;
+  logic                           previous_clk;
+  logic [LINES-1:0]               read_line_select;
+  logic [LINES-1:0][3:0]          read_word_held;
+  logic [LINES-1:0][31:0]         line_word;
+
+  // The sums of the line and bank whose dwell ends next are read a cycle ahead, so that the select
+  // over the 16 sum words and the adders take a cycle each. A dwell that ends on the same line and
+  // bank in that cycle passes its result on.
+  clock_gate previous_gate (
+    .clk(clk),
+    .enable(ahead_valid),
+    .test_enable(scan_en),
+    .gated_clk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    if (dwell_valid && dwell_line == ahead_line && dwell_bank == ahead_bank) begin
+      previous <= updated;
+    end else begin
+      previous <= sums[ahead_line][ahead_bank];
+    end
+  end
 
   // the first dwell of a line in a sweep loads its sums
-  assign previous = sums[dwell_line][dwell_bank];
 
   for (genvar k = 0; k < 4; k++) begin : adder
     logic [31:0] sum;
@@ -186,21 +210,37 @@ module line_state
     end
   end
 
-  // chain read
-  always_comb begin
-    case (read_word)
-      NOMINAL_WORD: read_data = nominal[read_line];
-      WORKING_WORD: read_data = working[read_line];
-      NEXT_WORD: read_data = next[read_line];
-      INTEGRATOR_WORD: read_data = integrator[read_line];
-      FINISHED_SLOPE_WORD: read_data = sums[read_line][~current_bank][0];
-      default: read_data = '0;
-    endcase
-    if (read_word[3:2] == SUM0_WORD[3:2]) begin
-      read_data = sums[read_line][0][read_word[1:0]];
+  // Chain read, in the cycle after the request. The line is held as a one-hot select and the word
+  // once for each line, so that no register drives the whole select.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINES; l++) begin
+      read_line_select[l] <= read_line == 3'(l);
+      read_word_held[l] <= read_word;
     end
-    if (read_word[3:2] == SUM1_WORD[3:2]) begin
-      read_data = sums[read_line][1][read_word[1:0]];
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      case (read_word_held[l])
+        NOMINAL_WORD: line_word[l] = nominal[l];
+        WORKING_WORD: line_word[l] = working[l];
+        NEXT_WORD: line_word[l] = next[l];
+        INTEGRATOR_WORD: line_word[l] = integrator[l];
+        FINISHED_SLOPE_WORD: line_word[l] = sums[l][~current_bank][0];
+        default: line_word[l] = '0;
+      endcase
+      if (read_word_held[l][3:2] == SUM0_WORD[3:2]) begin
+        line_word[l] = sums[l][0][read_word_held[l][1:0]];
+      end
+      if (read_word_held[l][3:2] == SUM1_WORD[3:2]) begin
+        line_word[l] = sums[l][1][read_word_held[l][1:0]];
+      end
+    end
+    read_data = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (read_line_select[l]) begin
+        read_data = read_data | line_word[l];
+      end
     end
   end
 

@@ -30,6 +30,7 @@ module result_stream #(
 );
 
   logic [HEADS-1:0] pending;
+  logic             beat_sent;
   logic [HEADS-1:0] pending_bank;
   logic [HEADS-1:0] eligible;
   logic [HEADS-1:0] start_mask;
@@ -186,6 +187,16 @@ module result_stream #(
     end
   end
 
+  // The count follows the handshake one cycle later, so that res_tready drives one flop and not the
+  // count's carry, which its input budget leaves no time for.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      beat_sent <= 1'b0;
+    end else begin
+      beat_sent <= res_tvalid && res_tready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       skid_valid <= 1'b0;
@@ -196,7 +207,7 @@ module result_stream #(
       end else if (output_free) begin
         skid_valid <= 1'b0;
       end
-      if (res_tvalid && res_tready) begin
+      if (beat_sent) begin
         records_sent <= records_sent + 32'd1;
       end
     end

@@ -18,6 +18,7 @@ module table_ram #(
   logic [31:0]           selected_data;
   logic                  macro_clk;
   logic                  macro_select_n;
+  logic                  access_select_n;
   logic                  macro_write_n;
   logic [7:0]            macro_address;
   logic [31:0]           macro_data;
@@ -83,18 +84,22 @@ module table_ram #(
     end
   end
 
+  // The scan chains hold the registers in front of the macro, so the macro stays deselected while the
+  // chains shift and while the core reset is asserted, and a scan load leaves its words as they were.
+  assign access_select_n = macro_select_n | scan_en | ~core_reset_n;
+
   // The macro draws the same power on every clock edge, selected or not, so its clock runs only in
   // cycles with an access. Port 1 is unused and its clock is tied low.
   clock_gate macro_gate (
     .clk         (clk),
-    .enable      (~macro_select_n),
+    .enable      (~access_select_n),
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 
   sky130_sram_1kbyte_1rw1r_32x256_8 memory (
     .clk0   (macro_clk),
-    .csb0   (macro_select_n),
+    .csb0   (access_select_n),
     .web0   (macro_write_n),
     .wmask0 (4'hF),
     .addr0  (macro_address),

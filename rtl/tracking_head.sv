@@ -41,7 +41,6 @@ module tracking_head
     logic        host;
     logic        error;
     logic        weight;
-    logic [31:0] data;
   } reply_stage_t;
 
   logic [LINES-1:0]       line_enable;
@@ -87,6 +86,9 @@ module tracking_head
   logic [LINES-1:0]       visited_finished;
   logic [LINES-1:0]       overflow;
   logic [LINES-1:0]       overflow_clear;
+  logic                   ahead_valid;
+  logic [2:0]             ahead_line;
+  logic                   ahead_bank;
   logic                   dwell_valid;
   logic [2:0]             dwell_line;
   logic                   dwell_bank;
@@ -106,9 +108,12 @@ module tracking_head
   logic                   access_error;
   logic                   write_accepted;
   logic [31:0]            register_data;
+  logic [9:0]             read_index;
+  logic                   read_zero;
   logic [3:0]             stage_valid;
   reply_stage_t [3:0]     stage;
   reply_stage_t           first_stage;
+  logic [3:1][31:0]       stage_data;
 
   // run control
   assign pending = update_request | (|raise_delay);
@@ -246,6 +251,9 @@ module tracking_head
     .accept_first(line_first),
     .weight_fill(start_stage[2]),
     .prefetch_word(prefetch_word),
+    .ahead_valid(ahead_valid),
+    .ahead_line(ahead_line),
+    .ahead_bank(ahead_bank),
     .dwell_valid(dwell_valid),
     .dwell_line(dwell_line),
     .dwell_bank(dwell_bank),
@@ -258,6 +266,9 @@ module tracking_head
     .clk(clk),
     .core_reset_n(core_reset_n),
     .scan_en(scan_en),
+    .ahead_valid(ahead_valid),
+    .ahead_line(ahead_line),
+    .ahead_bank(ahead_bank),
     .dwell_valid(dwell_valid),
     .dwell_line(dwell_line),
     .dwell_bank(dwell_bank),
@@ -314,7 +325,6 @@ module tracking_head
   // access rules
   always_comb begin
     access_error = 1'b1;
-    register_data = '0;
     if (weight_access) begin
       access_error = 1'b0;
     end else if (line_access) begin
@@ -323,50 +333,64 @@ module tracking_head
       end else if (index[3:0] <= FINISHED_SLOPE_WORD) begin
         access_error = write;
       end
-      register_data = line_data;
     end else begin
       case (index)
-        LINE_ENABLE_INDEX: begin
+        LINE_ENABLE_INDEX, OFFSET_LAST_INDEX, OFFSET_START_INDEX, OFFSET_STEP_INDEX: begin
           access_error = write & host & busy;
-          register_data = {24'd0, line_enable};
         end
-        OFFSET_LAST_INDEX: begin
-          access_error = write & host & busy;
-          register_data = {26'd0, offset_last};
-        end
-        OFFSET_START_INDEX: begin
-          access_error = write & host & busy;
-          register_data = offset_start;
-        end
-        OFFSET_STEP_INDEX: begin
-          access_error = write & host & busy;
-          register_data = offset_step;
-        end
-        HEAD_STATUS_INDEX: begin
+        HEAD_STATUS_INDEX, SWEEP_COUNT_INDEX, BIN_COUNT_INDEX, IGNORED_BINS_INDEX: begin
           access_error = write;
-          register_data = {8'd0, visited_finished, visited_current, 4'd0, held, current_bank, pending, running};
         end
         HEAD_FLAGS_INDEX: begin
           access_error = 1'b0;
-          register_data = {23'd0, overrun, overflow};
-        end
-        SWEEP_COUNT_INDEX: begin
-          access_error = write;
-          register_data = sweep_count;
-        end
-        BIN_COUNT_INDEX: begin
-          access_error = write;
-          register_data = accepted_bins;
-        end
-        IGNORED_BINS_INDEX: begin
-          access_error = write;
-          register_data = ignored_bins;
         end
         UPDATE_DONE_INDEX: begin
           access_error = host | ~write;
         end
         default: begin
           access_error = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // A register read takes the cycle after the request, on the registered index. A weight read needs the
+  // node's first five cycles, a register read needs two, so the reply keeps its slot.
+  always_comb begin
+    register_data = '0;
+    if (read_index[9:7] == 3'b100) begin
+      register_data = line_data;
+    end else begin
+      case (read_index)
+        LINE_ENABLE_INDEX: begin
+          register_data = {24'd0, line_enable};
+        end
+        OFFSET_LAST_INDEX: begin
+          register_data = {26'd0, offset_last};
+        end
+        OFFSET_START_INDEX: begin
+          register_data = offset_start;
+        end
+        OFFSET_STEP_INDEX: begin
+          register_data = offset_step;
+        end
+        HEAD_STATUS_INDEX: begin
+          register_data = {8'd0, visited_finished, visited_current, 4'd0, held, current_bank, pending, running};
+        end
+        HEAD_FLAGS_INDEX: begin
+          register_data = {23'd0, overrun, overflow};
+        end
+        SWEEP_COUNT_INDEX: begin
+          register_data = sweep_count;
+        end
+        BIN_COUNT_INDEX: begin
+          register_data = accepted_bins;
+        end
+        IGNORED_BINS_INDEX: begin
+          register_data = ignored_bins;
+        end
+        default: begin
+          register_data = '0;
         end
       endcase
     end
@@ -414,7 +438,6 @@ module tracking_head
     first_stage.host = host;
     first_stage.error = access_error;
     first_stage.weight = own & weight_access & ~write;
-    first_stage.data = (write || access_error) ? 32'd0 : register_data;
   end
 
   always_ff @(posedge clk) begin
@@ -429,17 +452,19 @@ module tracking_head
 
   // a weight word is in chain_word by the fourth cycle, also behind a prefetch
   always_ff @(posedge clk) begin
+    read_index <= index;
+    read_zero <= write | access_error;
     stage[0] <= first_stage;
     stage[1] <= stage[0];
     stage[2] <= stage[1];
     stage[3] <= stage[2];
-    if (stage[2].weight) begin
-      stage[3].data <= chain_word;
-    end
+    stage_data[1] <= read_zero ? 32'd0 : register_data;
+    stage_data[2] <= stage_data[1];
+    stage_data[3] <= stage[2].weight ? chain_word : stage_data[2];
     if (stage_valid[3]) begin
       reply_out.host <= stage[3].host;
       reply_out.error <= stage[3].error;
-      reply_out.data <= stage[3].data;
+      reply_out.data <= stage_data[3];
     end else begin
       reply_out.host <= reply_in.host;
       reply_out.error <= reply_in.error;

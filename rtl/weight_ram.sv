@@ -18,6 +18,7 @@ module weight_ram (
   logic [31:0] waiting_data;
   logic        defer;
   logic        select_n;
+  logic        macro_select_n;
   logic        write_n;
   logic [8:0]  address;
   logic [31:0] write_data;
@@ -80,18 +81,22 @@ module weight_ram (
     end
   end
 
+  // The scan chains hold the registers in front of the macro, so the macro stays deselected while the
+  // chains shift and while the core reset is asserted, and a scan load leaves its words as they were.
+  assign macro_select_n = select_n | scan_en | ~core_reset_n;
+
   // The macro draws the same power on every clock edge, selected or not, so its clock runs only in
   // cycles with an access. Port 1 is unused and its clock is tied low.
   clock_gate macro_gate (
     .clk(clk),
-    .enable(~select_n),
+    .enable(~macro_select_n),
     .test_enable(scan_en),
     .gated_clk(macro_clk)
   );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 macro (
     .clk0(macro_clk),
-    .csb0(select_n),
+    .csb0(macro_select_n),
     .web0(write_n),
     .wmask0(4'hF),
     .addr0(address),
