@@ -12,6 +12,9 @@ BUILD := build/$(TOP)
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_DIR := $(BUILD)/lib
 MACRO_LIBS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+MACRO_CORNER_LIBS := $(foreach macro,$(MACROS),$(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(MACRO_DIR)/$(macro)_$(corner).lib))
 
 RTL_FILES := $(shell python3 scripts/design_files.py files)
 
@@ -26,18 +29,23 @@ tools-check:
 # macro views for the flow and for sign-off
 MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro).lef)
 
-macro-views: $(MACRO_LIBS) $(MACRO_LEFS)
+macro-views: $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(MACRO_LEFS)
 
 $(MACRO_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/sram_lef.sh
 	sh scripts/sram_lef.sh $< $@
 
-$(MACRO_DIR)/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.sh
-	sh scripts/sram_liberty.sh $< $@
+# one run writes the typical copy and the copies scaled from it by the standard cells' corner ratios
+CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
+RATIO_LIBS := $(foreach corner,tt_025C_1v80 $(SLOW_CORNER) $(FAST_CORNER),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
+
+$(MACRO_DIR)/%_TT_1p8V_25C.lib $(MACRO_DIR)/%_$(SLOW_CORNER).lib $(MACRO_DIR)/%_$(FAST_CORNER).lib: \
+		$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.sh scripts/sram_corners.py $(RATIO_LIBS)
+	sh scripts/sram_liberty.sh $< $(MACRO_DIR)/$*_TT_1p8V_25C.lib $(CELL_LIB_DIR) $(SLOW_CORNER) $(FAST_CORNER)
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_SDC := constraints/func/tracking_engine.sdc
-SDC_FILES := $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
+SYNTH_SDC := constraints/grade120/func.sdc
+SDC_FILES := $(wildcard constraints/func/*.sdc) $(wildcard constraints/grade120/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
@@ -94,8 +102,8 @@ route: $(call stage_db,route)
 eco: $(call stage_db,eco)
 finish: $(call stage_db,finish)
 
-$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(MACRO_LEFS) FORCE
-	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) flow/floorplan.tcl $(FLOW_SETTINGS) \
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(MACRO_CORNER_LIBS) $(MACRO_LEFS) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SYNTH_NETLIST) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(MACRO_LEFS) flow/floorplan.tcl $(FLOW_SETTINGS) \
 		tools/tools.mk -- HEADS=$(HEADS) "$(LAYOUT_TOOL)"
 
 $(BUILD)/macros/inputs.sha256: $(call stage_db,floorplan) FORCE
@@ -179,6 +187,14 @@ scan-shift: $(SCAN_NETLIST)
 
 $(BUILD)/finish/$(TOP).v: $(call stage_db,finish) ;
 
+# scan load through every chain, exit under reset, SRAM contents unchanged
+SCAN_LOAD_NETLIST ?= $(BUILD)/finish/$(TOP).v
+SCAN_LOAD_DIR ?= build/scan_load
+
+.PHONY: scan-load
+scan-load: $(SCAN_LOAD_NETLIST)
+	TOP=$(TOP) HEADS=$(HEADS) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) bash $(SCAN_LOAD_SCRIPT) $(SCAN_LOAD_NETLIST) $(SCAN_LOAD_DIR)
+
 # pictures of the placed and the routed design for the documents
 PICTURE_LEFS = $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 
@@ -237,15 +253,15 @@ SCREENED_INPUTS := eco/screened.tcl eco/settings.tcl $(wildcard constraints/scre
 .PHONY: screened screened-hold-buffers screened-scan-order screened-equivalence screened-frozen-equivalence screened-changes screened-signoff
 screened: $(SCREENED_GDS)
 
-$(SCREENED_BUILD)/inputs.sha256: $(if $(filter yes,$(REMAKE_A0)),$(SCREENED_START) $(MACRO_LIBS) $(MACRO_LEFS)) FORCE
-	@python3 scripts/stage_inputs.py $@ $(SCREENED_START) $(SYNTH_NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) $(SCREENED_INPUTS) \
+$(SCREENED_BUILD)/inputs.sha256: $(if $(filter yes,$(REMAKE_A0)),$(SCREENED_START) $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(MACRO_LEFS)) FORCE
+	@python3 scripts/stage_inputs.py $@ $(SCREENED_START) $(SYNTH_NETLIST) $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(MACRO_LEFS) $(SCREENED_INPUTS) \
 		-- "$(LAYOUT_TOOL)"
 
 # the macro views and the synthesized netlist go with the screened database
 $(SCREENED_DB): $(SCREENED_BUILD)/inputs.sha256
 	rm -rf $(SCREENED_BUILD)/finish $(SCREENED_LIB) $(SCREENED_BUILD)/synth
 	mkdir -p $(SCREENED_LIB) $(SCREENED_BUILD)/synth
-	cp $(MACRO_LIBS) $(MACRO_LEFS) $(SCREENED_LIB)
+	cp $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(MACRO_LEFS) $(SCREENED_LIB)
 	cp $(SYNTH_NETLIST) $(SCREENED_BUILD)/synth
 	$(call run_screened_stage,eco/screened.tcl,$(SCREENED_START),$(SCREENED_BUILD))
 	grep "^before:\|^round \|^screened:" $(SCREENED_BUILD)/finish/screened.log
@@ -302,6 +318,7 @@ screened-signoff: screened
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(SCREENED_NETLIST) SCAN_DIR=$(SCREENED_BUILD)/scan_shift || failed="$$failed scan-shift"; \
+	$(MAKE) scan-load SCAN_LOAD_NETLIST=$(SCREENED_NETLIST) SCAN_LOAD_DIR=$(SCREENED_BUILD)/scan_load || failed="$$failed scan-load"; \
 	signoff run signoff/$(TOP)_screened.toml -D build=$(SCREENED_BUILD) -D a0=$(BUILD) --out $(SCREENED_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  || failed="$$failed signoff"; \
 	$(MAKE) screened-changes || failed="$$failed screened-changes"; \
@@ -312,15 +329,22 @@ screened-signoff: screened
 # runs even after a failure, and the target fails if any part did.
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-macro-inputs utilization check-floorplan hold-buffers scan-shift reset-check routed-equivalence
+OWN_CHECKS := check-macro-inputs utilization check-floorplan hold-buffers scan-shift scan-load reset-check routed-equivalence
 
-.PHONY: signoff signoff-a0
+SIGNOFF_120_DIR := build/signoff/$(TOP)_120
+
+.PHONY: signoff signoff-a0 signoff-120
 signoff: finish gds
 	@failed=""; \
 	$(MAKE) signoff-a0 || failed="$$failed a0"; \
+	$(MAKE) signoff-120 || failed="$$failed 120"; \
 	$(MAKE) screened-signoff || failed="$$failed screened"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "A0 and screened grade: own checks and sign-off passed"
+	echo "A0 at 104 and 120 MHz and screened grade: own checks and sign-off passed"
+
+# the 120 MHz grade is the A0 database under its own clock, so the own checks of A0 stand for it
+signoff-120: finish gds
+	signoff run signoff/$(TOP)_120.toml --out $(SIGNOFF_120_DIR) $(SIGNOFF_FLAGS)
 
 signoff-a0: finish gds
 	@failed=""; \
@@ -336,18 +360,23 @@ HANDOFF_DIR ?= build/handoff
 SCREENED_FINISH ?= $(SCREENED_BUILD)/finish
 SCREENED_SDC_FUNC ?= constraints/screened/func.sdc
 SCREENED_SDC_SHIFT ?= constraints/screened/shift.sdc
-HANDOFF_GRADES ?= a0 $(if $(wildcard $(SCREENED_FINISH)/$(TOP).odb),screened)
+HANDOFF_GRADES ?= a0 grade120 $(if $(wildcard $(SCREENED_FINISH)/$(TOP).odb),screened)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_MARGIN_PS ?= 20
 HANDOFF_COMMON := scripts/handoff_common.tcl flow/settings.tcl
+HANDOFF_EXTRACTOR ?= openroad
+handoff_extractor_version = $(shell $(HANDOFF_EXTRACTOR) -version)
 
 handoff_finish_a0 = $(BUILD)/finish
 handoff_finish_screened = $(SCREENED_FINISH)
+handoff_finish_grade120 = $(BUILD)/finish
 handoff_sdc_a0_func = constraints/func/$(TOP).sdc
 handoff_sdc_a0_shift = constraints/shift/$(TOP).sdc
 handoff_sdc_screened_func = $(SCREENED_SDC_FUNC)
 handoff_sdc_screened_shift = $(SCREENED_SDC_SHIFT)
+handoff_sdc_grade120_func = constraints/grade120/func.sdc
+handoff_sdc_grade120_shift = constraints/grade120/shift.sdc
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_supply.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc))
 
@@ -357,7 +386,8 @@ $(HANDOFF_DIR)/%: LAYOUT_THREADS = $(THREADS)
 
 define handoff_grade
 $(HANDOFF_DIR)/$(1)/work/layout.sha256: FORCE
-	@python3 scripts/stage_inputs.py $$@ $(handoff_finish_$(1))/$(TOP).odb $(handoff_finish_$(1))/$(TOP).gds -- "$(LAYOUT_TOOL)"
+	@python3 scripts/stage_inputs.py $$@ $(handoff_finish_$(1))/$(TOP).odb $(handoff_finish_$(1))/$(TOP).def $(handoff_finish_$(1))/$(TOP).gds \
+		-- "$(LAYOUT_TOOL)" "$$(handoff_extractor_version)"
 
 $(HANDOFF_DIR)/$(1)/work/constraints.sha256: FORCE
 	@python3 scripts/stage_inputs.py $$@ constraints $(handoff_sdc_$(1)_func) $(handoff_sdc_$(1)_shift)
@@ -385,14 +415,15 @@ $(HANDOFF_DIR)/$(1)/work/check_abstract.log $(HANDOFF_DIR)/$(1)/work/handoff_top
 
 $(HANDOFF_DIR)/$(1)/check_handoff.log: $(HANDOFF_DIR)/$(1)/work/check_abstract.log \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/work/check_$(mode)_constraints.log) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/work/check_flat_$(corner).log $(HANDOFF_DIR)/$(1)/work/check_model_$(corner).log)
+		$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,flat model period,$(HANDOFF_DIR)/$(1)/work/check_$(check)_$(corner).log))
 	cat $$^ > $$@
 endef
 
 define handoff_corner
 $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(HANDOFF_DIR)/$(1)/work/layout.sha256 scripts/handoff_parasitics.tcl $(HANDOFF_COMMON)
-	HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$$@ \
-		$$(call run_layout_check,scripts/handoff_parasitics.tcl,$(handoff_finish_$(1))/$(TOP).odb,$(HANDOFF_DIR)/$(1)/work/parasitics_$(2).log)
+	$(layout_environment) HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$$@ HANDOFF_DEF=$(handoff_finish_$(1))/$(TOP).def \
+		$(HANDOFF_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit scripts/handoff_parasitics.tcl \
+		> $(HANDOFF_DIR)/$(1)/work/parasitics_$(2).log 2>&1 || { tail -40 $(HANDOFF_DIR)/$(1)/work/parasitics_$(2).log; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(1)/work/func_model.sdc scripts/handoff_timing_model.tcl $(HANDOFF_COMMON)
 	HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/func_model.sdc HANDOFF_PARASITICS=$$< \
@@ -408,6 +439,12 @@ $(HANDOFF_DIR)/$(1)/work/check_model_$(2).log: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).l
 		$(HANDOFF_DIR)/$(1)/work/func_ports.sdc $(HANDOFF_DIR)/$(1)/work/handoff_top.v $(HANDOFF_DIR)/$(1)/work/margin.sha256 scripts/check_handoff.tcl
 	HANDOFF_CHECK=model HANDOFF_CORNER=$(2) HANDOFF_MODEL=$$< HANDOFF_SLACKS=$(HANDOFF_DIR)/$(1)/work/flat_$(2).txt \
 		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/func_ports.sdc HANDOFF_WRAPPER=$(HANDOFF_DIR)/$(1)/work/handoff_top.v HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS) \
+		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$$@)
+
+$(HANDOFF_DIR)/$(1)/work/check_period_$(2).log: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib $(HANDOFF_DIR)/$(1)/work/func_model.sdc \
+		$(HANDOFF_DIR)/$(1)/work/margin.sha256 scripts/check_handoff.tcl $(HANDOFF_COMMON)
+	HANDOFF_CHECK=period HANDOFF_CORNER=$(2) HANDOFF_MODEL=$$< HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/func_model.sdc \
+		HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS) \
 		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$$@)
 endef
 
@@ -425,7 +462,7 @@ $(HANDOFF_DIR)/$(1)/work/check_$(2)_constraints.log: $(HANDOFF_DIR)/$(1)/$(TOP)_
 		$$(call run_layout_check,scripts/check_handoff.tcl,$(handoff_finish_$(1))/$(TOP).odb,$$@)
 endef
 
-$(foreach grade,a0 screened,$(eval $(call handoff_grade,$(grade))) \
+$(foreach grade,a0 grade120 screened,$(eval $(call handoff_grade,$(grade))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(grade),$(corner)))) \
 	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(grade),$(mode)))))
 

@@ -53,6 +53,35 @@ estimate_parasitics -placement
 
 # a buffer at every port, so that the outside load never sits on internal logic
 buffer_ports
+
+# The reset ports feed the bypass multiplexers, which nothing may change, so buffer_ports leaves
+# them out. Each gets a buffer of its own at its pin, kept through the repairs.
+set db [ord::get_db]
+foreach port $reset_ports {
+  set net [$block findNet $port]
+  set bterm [$block findBTerm $port]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${port}_port_buffer]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $buffered
+    $load setDoNotTouch $kept
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set box [lindex [$bterm getBPins] 0]
+  set box [$box getBBox]
+  set x [expr {max([$box xMin], [dbu $core_margin])}]
+  set y [$box yMin]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+global_connect
+
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin 0.05

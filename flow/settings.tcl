@@ -8,7 +8,8 @@ set netlist $build_dir/synth/$design.v
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
-set sdc_file constraints/func/$design.sdc
+# the A0 layout is closed at the 120 MHz grade's period and signed off at both grades' periods
+set sdc_file constraints/grade120/func.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
@@ -24,13 +25,15 @@ set table_macro sky130_sram_1kbyte_1rw1r_32x256_8
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# The SRAM views are typical only, and their 0.04 ns input slew limit stops repair at
-# the slow corner, so the flow reads the run-time copies that synthesis writes.
+# The kit's SRAM views are typical only, and their 0.04 ns input slew limit stops repair at the slow
+# corner. The flow reads run-time copies without that limit, scaled to the slow and fast corners.
 set macro_lib_dir build/$design/lib
 if {[info exists ::env(MACRO_LIB_DIR)]} {
   set macro_lib_dir $::env(MACRO_LIB_DIR)
 }
 set macro_libs [list $macro_lib_dir/${weight_macro}_TT_1p8V_25C.lib $macro_lib_dir/${table_macro}_TT_1p8V_25C.lib]
+set macro_libs_slow [list $macro_lib_dir/${weight_macro}_ss_100C_1v60.lib $macro_lib_dir/${table_macro}_ss_100C_1v60.lib]
+set macro_libs_fast [list $macro_lib_dir/${weight_macro}_ff_n40C_1v95.lib $macro_lib_dir/${table_macro}_ff_n40C_1v95.lib]
 
 # the run-time LEF copies give the SRAM inputs an antenna gate area, so antenna repair sees those nets
 set macro_lefs [list $macro_lib_dir/$weight_macro.lef $macro_lib_dir/$table_macro.lef]
@@ -63,6 +66,8 @@ set table_roles {
 set passthrough_west {^passthrough\.west_stage}
 set passthrough_east {^passthrough\.east_stage}
 set reset_bypass_pattern {bypass\.bypass$}
+set reset_ports {rst_n presetn}
+set port_buffer_cell sky130_fd_sc_hd__buf_4
 set end_strip_min 30.0
 
 # pins
