@@ -55,28 +55,38 @@ Grades
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - item
      - A0
+     - 120 MHz
      - screened
    * - views
      - ``build/handoff/a0``
+     - ``build/handoff/grade120``
      - ``build/handoff/screened``
    * - routed database
+     - ``build/tracking_engine/finish``
      - ``build/tracking_engine/finish``
      - ``build/tracking_engine_screened/finish``
    * - constraints
      - ``constraints/func`` and ``constraints/shift``
+     - ``constraints/grade120``: the A0 constraints with ``clk`` and its bounds at 8.333 ns
      - ``constraints/screened``: the A0 constraints with 60 ps hold uncertainty and 0.9 ns maximum transition
    * - sign-off configuration
      - ``tracking_engine``
+     - ``tracking_engine_120``
      - ``tracking_engine_screened``
+
+The 120 MHz grade is the A0 database signed off at 8.333 ns, so its GDS, LEF, netlists and SPEF files are
+those of A0. It still has a folder of its own, because its SDC files and the models written from them are
+its own, and each grade's folder holds one complete, checked set of views.
 
 The GDS, both netlists, the SPEF files, the models and the SDC files differ between the grades, because the
 ECO adds and resizes cells. The outline and pins of the LEF are the same in both grades, but its antenna
 figures can differ where the ECO changed a port's net, and each grade's LEF is checked against its own
-database. A chip takes all its views of the block from one grade. ``make handoff`` builds the screened views
+database. A chip takes all its views of the block from one grade. ``make handoff`` builds the A0 and 120 MHz
+views, and the screened views
 whenever the screened database exists (``make screened``), and ``make handoff HANDOFF_GRADES="a0 screened"``
 stops if it does not.
 
@@ -265,6 +275,41 @@ the ``clk`` and ``pclk`` pins. The timing models give the tree's insertion delay
 and ``pclk``, and the chip's tree must treat each pin as a sink with that delay, so that the block's
 registers and the chip's registers that exchange data with them are balanced.
 
+Each model also gives a minimum period of ``clk`` and ``pclk``. It holds for any transition at the clock pin
+up to the pin's maximum transition in the model, which is the grade's transition limit (1.5 ns in A0 and the
+120 MHz grade). A slow edge at the pin shifts the falling edge through the block's tree against the rising
+edge. Every SRAM read is launched by the falling edge and captured by the next rising edge, so it limits the
+period at twice its slack, and at tt_025C_1v80 and ff_n40C_1v95 the models' ``clk`` figure is that of an
+SRAM read at a 1.5 ns transition. With a sharp edge at the pin the block needs less, as the table gives
+for A0 on release 1.1's layout. The 120 MHz grade has the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - least period (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``, model (1.5 ns transition)
+     - 9.041
+     - 5.360
+     - 4.330
+   * - ``clk``, sharp edge
+     - 9.041
+     - 4.897
+     - 3.354
+   * - ``pclk``, model and sharp edge
+     - 5.501
+     - 3.147
+     - 1.953
+
+At ss_100C_1v60 the ``clk`` figure is set by a path within one head (``head[3].unit.request_out`` to
+``head[3].unit.stage``) at any transition. With a sharp edge it is set at tt_025C_1v80 by a path from
+``head[2].unit.correlator`` into a line sum and at ff_n40C_1v95 by an SRAM read. The ``pclk`` figure is set
+at every corner by the path from the ``core_reset_seen`` synchronizer to the enables of the bridge's held
+request, and the transition does not change it.
+
 While the scan chains shift, every macro clock gate is open and the macro inputs come from shifting
 registers, so a scan load overwrites the SRAMs at random, as it did in release 1.0, whose macros were clocked
 every cycle. After test the weight RAMs and both pseudo-inverse banks must be written again, and the
@@ -452,7 +497,17 @@ Checks of the views
   on either side, an outline of another size, an open layer among met1 to met4, or a met5 obstruction;
 * a single-file SDC that a timer does not read back to exactly the commands of the mode's own constraints;
 * a port group (``bin_*``, ``tune_*``, ``raw_in_*``, ``raw_out_*``, ``res_*``, ``apb_*``) whose setup or
-  hold slack with the model differs from the block's flat timing at that corner by more than 20 ps.
+  hold slack with the model differs from the block's flat timing at that corner by more than 20 ps;
+* a model whose minimum period of ``clk`` or ``pclk`` differs by more than 20 ps from the block's least
+  period in flat timing at that corner (section Clocks and resets).
+
+Both sides of the period check count the same checks. They are the setup and recovery checks of the paths
+that the clock launches and captures at the block's registers and SRAMs, with the derates, uncertainty and
+reconvergence credit of the constraints that the model is written from, and a path between opposite edges
+counts at twice its slack. Paths from or to ports are left out, because the models time them as port arcs,
+and so are the crossings between the two clocks, whose bounds do not scale with a period. The flat figure is
+the timer's own least period on the grade's SPEF, taken at each transition of the clock pin's tables in the
+model and at the pin's maximum transition, and the worst of these is compared.
 
 A model differs from the flat timing only through the interpolation of its tables in slew and load, and
 through the slew at its pins, which it was written without. 20 ps leaves room for that, about three times the

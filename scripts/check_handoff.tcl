@@ -35,6 +35,53 @@ proc port_group_slacks {} {
   return $rows
 }
 
+# Each clock pin of a model: its minimum_period and the slews its own tables are written for, up to its
+# max_transition. The model writer takes the minimum period as the worst over those slews.
+proc model_clock_pins {path} {
+  set templates [dict create]
+  set pins [dict create]
+  set template ""
+  set pin ""
+  set wanted 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*lu_table_template\s*\(\s*(\w+)\s*\)} $line -> name]} {
+      set template $name
+    } elseif {$template ne "" && [regexp {index_1\s*\(\s*"([^"]*)"} $line -> values]} {
+      dict set templates $template [split [string map {" " ""} $values] ,]
+      set template ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+      dict set pins $pin max_transition $value
+    } elseif {$pin ne "" && [regexp {\((template_\w+)\)} $line -> name]
+              && ![dict exists $pins $pin template]} {
+      dict set pins $pin template $name
+    } elseif {[regexp {timing_type\s*:\s*"?minimum_period"?} $line]} {
+      set wanted 1
+    } elseif {$wanted && [regexp {values\s*\(\s*"([-0-9.eE+]+)"} $line -> value]} {
+      dict set pins $pin period $value
+      set wanted 0
+    }
+  }
+  close $channel
+  set found [dict create]
+  dict for {pin fields} $pins {
+    if {![dict exists $fields period]} {
+      continue
+    }
+    set slews {}
+    if {[dict exists $fields template] && [dict exists $templates [dict get $fields template]]} {
+      set slews [dict get $templates [dict get $fields template]]
+    }
+    if {[dict exists $fields max_transition]} {
+      lappend slews [dict get $fields max_transition]
+    }
+    dict set found $pin [list [dict get $fields period] [lsort -real -unique $slews]]
+  }
+  return $found
+}
+
 proc box_list {boxes x0 y0} {
   set shapes {}
   foreach box $boxes {
@@ -321,6 +368,61 @@ switch $step {
       }
     }
     puts "$corner: [dict size $found] port groups against the flat timing, margin $::env(HANDOFF_MARGIN_PS) ps"
+  }
+
+  period {
+    # The flat figure is the timer's own least period of the clock: setup and recovery of its register and
+    # macro paths, ports left out, a path between opposite edges at twice its slack, under the SDC that the
+    # model was written from. The model writer sweeps the slew at the clock pin over the index of that
+    # pin's tables and keeps the worst, so the flat figure is the worst over the same slews.
+    set corner $::env(HANDOFF_CORNER)
+    set margin [expr {$::env(HANDOFF_MARGIN_PS) / 1000.0}]
+    set model_pins [model_clock_pins $::env(HANDOFF_MODEL)]
+    read_db $::env(LAYOUT)
+    read_corner_libraries $corner
+    read_sdc $::env(HANDOFF_SDC)
+    read_spef $::env(HANDOFF_PARASITICS)
+
+    set clocks 0
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      set port [get_full_name [lindex [get_property $clock sources] 0]]
+      if {![dict exists $model_pins $port]} {
+        fail "$port: no minimum_period in the model"
+        continue
+      }
+      lassign [dict get $model_pins $port] model slews
+      if {[llength $slews] < 2} {
+        fail "$port: no slews of the clock pin in the model"
+        continue
+      }
+      set flat none
+      foreach slew $slews {
+        set_input_transition $slew [get_ports $port]
+        set least [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]
+        if {$flat eq "none"} {
+          set sharp [list $least $slew]
+        }
+        if {$flat eq "none" || $least > [lindex $flat 0]} {
+          set flat [list $least $slew]
+        }
+      }
+      set_input_transition 0 [get_ports $port]
+      lassign $flat flat slew
+      if {$flat <= 0} {
+        fail "$name: no register path in the flat timing"
+        continue
+      }
+      incr clocks
+      set difference [expr {$model - $flat}]
+      puts [format "%s least period of %-5s flat %8.4f ns at a slew of %.3f ns (%.4f ns at %.3f ns), model %8.4f ns,\
+        diff %7.4f ns" $corner $name $flat $slew {*}$sharp $model $difference]
+      if {abs($difference) > $margin} {
+        fail [format "%s least period: the model's %.4f ns is %.1f ps off the flat timing's %.4f ns" \
+          $name $model [expr {$difference * 1000}] $flat]
+      }
+    }
+    puts "$corner: least periods of $clocks clocks against the flat timing, margin $::env(HANDOFF_MARGIN_PS) ps"
   }
 
   default {
