@@ -10,7 +10,7 @@ read_db $::env(START_DATABASE)
 foreach {corner lib rules} $screened_corners {
   read_liberty $lib
 }
-foreach lib $macro_libs {
+foreach lib [concat {*}[dict values $screened_macro_libs]] {
   read_liberty $lib
 }
 set block [ord::get_db_block]
@@ -25,7 +25,7 @@ remove_fillers
 foreach {mode sdc} $screened_modes {
   set_mode $mode
   foreach {corner lib rules} $screened_corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [list $lib {*}$macro_libs]
+    define_scene ${mode}_$corner -mode $mode -liberty [list $lib {*}[dict get $screened_macro_libs $corner]]
   }
 }
 

@@ -2,6 +2,8 @@
 set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules_typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set screened_corners [list slow $slow_lib $rc_rules_slow typical $typical_lib $rc_rules_typical fast $fast_lib $rc_rules_fast]
+# the SRAM views of each corner, the typical one as the kit gives it
+set screened_macro_libs [dict create slow $macro_libs_slow typical $macro_libs fast $macro_libs_fast]
 
 # modes and their constraints
 set screened_modes {func constraints/screened/func.sdc shift constraints/screened/shift.sdc}

@@ -13,6 +13,10 @@ gds = "build/tracking_engine/finish/tracking_engine.gds"
 figure = "power_mw"
 max = 155
 
+# the workload runs the core clock at this grade's period
+[power]
+workload = "test=workload +period_ns=8.333"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tracking_engine/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
