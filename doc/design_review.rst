@@ -3,7 +3,7 @@ Tracking engine design review
 =====================================
 
 The plan was reviewed in two rounds by readers who had only the requirements and the plan, and who reported only the faults that they could show with a concrete case. Release 1.1's power changes were reviewed the same way, with their RTL as well.
-Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to T4 come from the review of release 1.1's clock gates, the tied port 1 clock and the new clock tree settings. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
+Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to T4 come from the review of release 1.1's clock gates, the tied port 1 clock and the new clock tree settings, and U1 to U5 from the review of the plan for the 120 MHz grade of release 1.2. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
 
 .. list-table::
    :header-rows: 1
@@ -112,5 +112,30 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to
    * - T4
      - In shift mode ``scan_en`` opens every macro clock gate, while the macro inputs come from registers that shift. A scan load therefore writes the weight RAMs and the table banks at random, as it did in release 1.0, where the macros were clocked every cycle, but the specification now said that a macro sees a clock edge only for an access.
      - minor
-     - The specification and the integration manual state that a scan load overwrites every SRAM's contents and that the tables must be loaded again after test. The RTL is unchanged.
-     - scan shift simulation (contents not checked)
+     - Release 1.2: each macro wrapper holds ``csb0`` high while ``scan_en`` is high or the core reset is asserted, and the tester leaves shift with ``rst_n`` low, so a scan load leaves the weights and tables as they were. Capture cycles may still access the macros. (Release 1.1 only stated that a scan load overwrites every SRAM.)
+     - scan load simulation on the scanned netlist (fails on release 1.1's, 1,594 of 4,096 words changed)
+   * - U1
+     - A macro derate made from the library's corner ratios would be above 0.90 early at ss and below 1.10 late at ff, which is a derate that helps, so the constraints would fail sign-off's rule for views that are typical only.
+     - serious
+     - The macros keep 0.90 and 1.10. Each corner times them against a Liberty view scaled from the typical one by the standard cells' delay ratio to that corner (``scripts/sram_liberty.sh``), and macro paths stay estimates.
+     - sign-off sdc and slack checks of all three configurations, the run record's ratios and macro path slacks
+   * - U2
+     - The worst path at 120 MHz lies inside head 3's ring node, from ``request_out`` to the reply stage (a register read), not between a head and the shared unit. A register on one direction of the ring only would let replies meet.
+     - serious
+     - The register read is split over two of the node's six cycles: the index is registered with the request and the read select follows in the next cycle. The ring, its slots and ``NODE_DELAY`` are unchanged.
+     - bench run workload (all heads end their sweeps together, service time, replies in their slots), the run record's path list
+   * - U3
+     - Placement is timed with ideal clocks, and an earlier layout lost about 1.2 ns from placement to routed sign-off, so a layout judged at placement can end short after routing.
+     - serious
+     - Layouts are judged after the clock tree with propagated clocks and the 5% derates, and routed only within about 5% of the period there.
+     - the run record's timing of each layout after the tree and at sign-off, with the loss measured on release 1.1
+   * - U4
+     - A repeater register on the tuning word route would move ``tune_strobe`` from t + 4 to t + 5 after ``bin_last`` while the head accepts bins from its first tuning word, so the interface would be wrong although the bench limit of 6 cycles passes.
+     - serious
+     - No register is added on the tuning word route in this release, and the interface is unchanged at the ports.
+     - bench figure hop_cycles (4 cycles)
+   * - U5
+     - A guard on ``scan_en`` alone lets the shifted state select and write a macro on the first edge after ``scan_en`` falls.
+     - serious
+     - The guard also holds the macros deselected while the core reset is asserted, and the exit from shift is made under reset (see T4).
+     - scan load simulation, which also fails with a guard on ``scan_en`` alone

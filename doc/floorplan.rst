@@ -316,6 +316,126 @@ The release 1.0 tree took the macro clock pins off the net before it was built a
 with the macro clock gates. The trials behind these settings, and the figures at sign-off, are in the
 run record "Release 1.1: power on the workload".
 
+Trunk and taps
+--------------
+
+Release 1.2 measured a designed structure against the tree builder's own: a trunk of ``buf_16`` cells from
+the pin along the band to a hub at its middle, one branch from the hub to each head and one to the shared
+logic at the east end, each ending in a tap at the median of its group's clock pins, and the builder's trees
+below the taps and behind the gates. The heads are placed as columns across both halves of the band, so
+the sinks were grouped by the head in their names rather than by area.
+
+The wire on ``met3`` and ``met4`` has 0.157 ohm/um and 0.215 and 0.148 fF/um, so 1 mm of trunk is about
+160 ohm and 0.18 pF. Its Elmore delay driving a ``buf_16`` input is about 0.01 ns, and the stage delay is
+almost all the driver's. The delay per millimetre therefore falls as the buffers move apart, and the
+spacing is set by the slew at the next buffer. The figures below are for a chain of equal segments at
+``ss_100C_1v60``, from the kit's Liberty tables, without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - segment (um)
+     - ``buf_16`` stage, slew (ns)
+     - ``clkbuf_16`` stage, slew (ns)
+     - ``clkbuf_8`` stage, slew (ns)
+   * - 400
+     - 0.291, 0.130
+     - 0.336, 0.134
+     - 0.402, 0.191
+   * - 600
+     - 0.342, 0.170
+     - 0.393, 0.176
+     - 0.496, 0.264
+   * - 800
+     - 0.393, 0.210
+     - 0.450, 0.219
+     - 0.589, 0.339
+   * - 1,000
+     - 0.444, 0.251
+     - 0.507, 0.262
+     - 0.682, 0.416
+   * - 1,200
+     - 0.495, 0.292
+     - 0.563, 0.307
+     - 0.775, 0.492
+
+``buf_16`` is the fastest of the three at every spacing. At 1,000 um its slew reaches the 0.25 ns limit
+that the registers' clock pins have, so the trunk's segments are at most 1,000 um long.
+From the pin to the hub are 1,825 um, which takes the root and two trunk stages.
+The longest branch is 1,313 um, to the shared tap, which takes two stages, the second being the tap's
+driver. The taps thus sit five stages from the pin. At 0.42 to 0.44 ns a stage and 0.07 ns at the port,
+the hub's output lies about 1.4 ns after the clock edge, or 1.5 ns with the late derate. On the placed
+trunk it is 1.58 ns, because the hub drives seven branches, and the tap drivers' outputs are about
+2.4 ns.
+
+Below a tap, the latest gated branch sets the latency: the gate's share of the tap's tree, the gate and
+the tree behind it. The taps' trees take 1.3 to 2.7 ns at the slow corner, so the outline with this
+trunk gives a median latency of 3.75 ns at the shared tap and 5.06 ns at the latest, head 1. After the
+taps are balanced to head 1, every tap's median lies between 4.99 and 5.09 ns.
+
+The trial ran the clock tree stage on release 1.1's placement with the 120 MHz constraints, with propagated
+clocks, the 5% derates and placement wires at the slow corner. Latencies are register clock arrivals with
+the late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - tree from the pin
+     - trunk and taps
+   * - clock buffers on ``clk``
+     - 2,825
+     - 4,004
+   * - buffers and inverters from the pin to a register (typical)
+     - 11 to 14 (12)
+     - 12 to 20 (16)
+   * - latency
+     - 3.59 to 3.70 ns
+     - 4.90 to 5.19 ns
+   * - skew between register clock pins
+     - 0.12 ns
+     - 0.29 ns
+   * - clock net length (half perimeters)
+     - 535,753 um
+     - 628,691 um
+   * - common path, ``head[3]`` ``request_out[34]`` to ``stage[5]``
+     - 0.96 ns (CRPR 0.09 ns)
+     - 3.45 ns (CRPR 0.33 ns)
+   * - ``request_out[34]`` to ``stage[5]``, late launch less early capture, less CRPR
+     - 0.35 ns less 0.09 ns
+     - 0.53 ns less 0.33 ns
+   * - common path, ``head[3]`` to the shared logic
+     - 0.96 ns (CRPR 0.09 ns)
+     - 1.58 ns (CRPR 0.15 ns)
+   * - setup slack before repair, worst and total
+     - -1.75 ns, -696 ns
+     - -0.95 ns, -489 ns
+   * - hold slack before repair, worst and total
+     - -0.07 ns, -3.2 ns
+     - -0.19 ns, -11.5 ns
+   * - setup and hold slack after repair
+     - 0.10 ns, 0.15 ns
+     - 0.22 ns, 0.15 ns
+   * - setup buffers, resized cells, hold buffers in repair
+     - 4,750, 31,200, 663
+     - 3,633, 24,567, 1,601
+   * - cell area after the stage
+     - 3,859,225 um2
+     - 3,903,311 um2
+
+The trunk gives a head's own paths a common path of 3.45 ns, against 0.96 ns, and takes 0.24 ns more of
+the derates' pessimism back. The clock still costs ``request_out[34]`` to ``stage[5]`` 0.20 ns, against
+0.26 ns, because 1.6 ns of each branch lie below the common point and carry the 10% spread between the
+late and early derates. The structure costs 1.3 to 1.5 ns of latency, 1,179 clock buffers and more hold
+buffers, because each tap's tree is as deep as its own latest gated branch and the other taps are padded
+to the latest tap.
+
+The flow keeps the builder's tree from the pin. The trunk did not give fewer levels or less latency, the
+measure that the structure was meant to improve, and the worst path inside a head gained 0.06 ns before
+repair.
+
 After the tree the port budgets are read again, so that they count from the mean clock arrival, and
 setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a
 hold margin of 0.15 ns on estimated wires. After detailed routing, a repair stage extracts the wires with

@@ -396,7 +396,7 @@ Engine registers
    * - ``0xF01C``
      - ``RECORDS_SENT``
      - ro
-     - result beats accepted by the sink, wraps
+     - result beats accepted by the sink, wraps; a beat counts from the core cycle after its handshake
    * - ``0xF020``
      - ``HEAD_RUNNING``
      - ro

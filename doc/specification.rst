@@ -287,6 +287,7 @@ The reply thus stays 6 cycles behind its own request all the way round, and the 
 
 A weight RAM access from the chain waits at most one cycle behind a prefetch and is answered within the node delay.
 Such a read uses one cycle of wait, one for the wrapper's input registers, one for the macro access, one for the read data register and one to reach ``reply_out``, which is 5 of the 6 cycles. A node whose reply is ready early holds it until its slot.
+A register or line-state read takes two cycles: the index is registered in the cycle after the request passes, and the selected word in the cycle after that, so the word is read one cycle after the request passes the node. The line state holds its read select as a one-hot line and a word for each line.
 
 Head ports
 ==========
@@ -405,7 +406,7 @@ Clocks and modes
      - mode
    * - ``clk``
      - port
-     - 9.615 ns (104 MHz)
+     - 9.615 ns (104 MHz), 8.333 ns (120 MHz) in the 120 MHz grade
      - func
    * - ``pclk``
      - port
@@ -417,6 +418,7 @@ Clocks and modes
      - shift
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+The 120 MHz grade is the A0 layout signed off with ``clk`` at 8.333 ns in functional mode (configuration ``tracking_engine_120``). Its port budgets in ns, uncertainty, shift clocks and ``pclk`` are A0's, and the bounds of one core period on the crossings and resets follow its period.
 Uncertainty is 0.30 ns for setup and 0.04 ns for hold in both modes, at ss, 1.60 V, 100 C, and hold is also checked at ff.
 The maximum transition is 1.5 ns.
 
@@ -425,47 +427,56 @@ The only crossing is the APB bridge. A request level and an acknowledge level ea
 Port timing
 -----------
 
-The time left inside the block is the period less the external delay and the setup uncertainty. Minimum input and output delays are 0 ns.
+The time left inside the block is the period less the external delay and the setup uncertainty. Minimum input and output delays are 0 ns. The external delays are the same in both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 14 14 38
+   :widths: 20 9 12 12 12 35
 
    * - ports
      - edge
      - external
-     - internal
+     - internal at 104 MHz
+     - internal at 120 MHz
      - registered at
    * - ``bin_*``
      - south
      - 3.40 ns
      - 5.92 ns
+     - 4.63 ns
      - bin input register in the head's band
    * - ``tune_*``
      - north
      - 5.00 ns
      - 4.32 ns
+     - 3.03 ns
      - output register in the north pin strip
    * - ``raw_in_*``
      - west
      - 4.80 ns
      - 4.52 ns
+     - 3.23 ns
      - first pass-through stage
    * - ``raw_out_*``
      - east
      - 4.80 ns
      - 4.52 ns
+     - 3.23 ns
      - second pass-through stage
    * - ``res_*``
      - east
      - 4.30 ns
      - 5.02 ns
+     - 3.73 ns
      - skid buffer near the east edge
    * - ``apb_*``
      - west
      - 16.0 ns
      - 23.7 ns
+     - 23.7 ns
      - bridge, ``pclk`` side
+
+``res_tready`` drives only the skid buffer's control and one flop, which counts the beat for ``RECORDS_SENT`` in the next cycle, because the count's carry does not fit in the input's 3.73 ns at 120 MHz.
 
 Resets
 ======
@@ -558,7 +569,7 @@ Port 1 is unused, so its clock is tied low, and port 0 is clocked only in cycles
 
 The nominal, working and next centers and the integrator of each line load at most once a sweep or on a host write.
 Each of these 32-bit words therefore has its own clock gate, enabled by its load condition, as the line sums already had.
-A head has 52 clock gates: 32 for these words, 16 for the sums, one for each of the weight RAM's two read data registers and one for its macro, and one more in the correlator's weight registers.
+A head has 53 clock gates: 32 for these words, 16 for the sums, one for the sums read a cycle ahead of a dwell end, one for each of the weight RAM's two read data registers and one for its macro, and one more in the correlator's weight registers.
 
 The block's power on the workload at ss_100C_1v60 is 111.4 mW for A0 and 111.9 mW for the screened grade in release 1.1, against 195.7 mW in release 1.0. The run record "Release 1.1: power on the workload" gives it by group before and after these changes.
 The SRAMs' share comes from their typical views, plus 5 mW each as the requirements assume, so it is an estimate.
@@ -572,12 +583,16 @@ There are 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk`` (``scan_i
 At ``HEADS`` = 6 the ``clk`` chains hold about 1,780 flops each, so one load takes about 71 us at 25 MHz.
 Clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed by the reset port when ``test_mode`` is set.
 Clock gates are placed in ``line_state`` (one per line and bank for the sums and one per line and word for the centers and the integrator), in each macro wrapper for the macro's clock, in the weight RAM for its two read data registers, in the correlator's weight registers, in the shared unit and in the result stream.
-In shift mode every macro clock gate is open while the macro inputs come from shifting registers, so a scan load writes the SRAMs at random. The weights and tables must be loaded again after test, as in release 1.0, whose macros were clocked every cycle.
+Each macro wrapper holds ``csb0`` high while ``scan_en`` is high or the core reset is asserted, so a scan load leaves the weights and tables as they were and the macros see no access in shift mode.
+The shifted state could select and write a macro on the first edge after ``scan_en`` falls, so the tester leaves shift mode with ``rst_n`` low: ``rst_n`` falls after the last shift, ``scan_en`` falls while it is low, and the clocks run under reset before ``rst_n`` rises.
+``rst_n`` stays high during the shift itself, because in test mode it reaches the asynchronous resets of the port strobes, which are on the chains.
+A gate-level simulation of the final netlist (``make scan-load``) writes known tables into every SRAM, shifts random data through every chain for twice the longest chain's length at 40 ns, leaves shift mode as above and runs four clock cycles under reset, after which every macro word must be unchanged. The tables are written and read back in the SRAM models' arrays, not through the block's ports.
+Capture cycles, in which ``scan_en`` is low and the macro inputs come from the logic, may access the macros and are not covered by this test.
 
 Floorplan
 =========
 
-The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of 2.20:1 with its long edges north and south, derived from the cell area of the synthesis at 55% starting utilization: 4.830 mm2 of die in release 1.1, against the 4.96 mm2 goal (release 1.0's netlist, without the clock gates of the center words, gave 4.955 mm2). The longer macro row sets the core width, and the macros of a row share gaps in pairs, so that 91% of the free area lies in the logic band, which is 60% full at placement start.
+The floorplan is given, with its sizes derived, in "Tracking engine floorplan". The outline is a rectangle of 2.20:1 with its long edges north and south, derived from the cell area of the synthesis at 55% starting utilization: 4.866 mm2 of die in release 1.2 (3,261.86 x 1,491.76 um), against the 4.96 mm2 goal (release 1.1 gave 4.830 mm2 and release 1.0, without the clock gates of the center words, 4.955 mm2). The longer macro row sets the core width, and the macros of a row share gaps in pairs, so that 91% of the free area lies in the logic band, which is 60% full at placement start.
 Utilization is standard-cell area over core area less macros and their halos, and each head region has its own density budget as well as the global figure.
 Each head's logic is placed beside its weight RAM, its bins enter from the south edge and its tuning words leave at the north edge, the pass-through crosses from west to east, and the heads follow each other in ring order.
 
@@ -585,7 +600,7 @@ Sizing
 ======
 
 A head costs about 12,800 cells, 4,090 registers and 19 clock gates, and the shared unit, bridge, stream and pass-through about 11,900 cells, as synthesized at ``HEADS`` = 6 (88,775 cells). Registers and clock gates are counted by name, and the logic between registers by the floorplan's assignment of cells to heads.
-Release 1.1 puts each line-state word and each macro clock behind a clock gate (see Power), which gives a head 52 clock gates and the block 85,421 cells from synthesis.
+Release 1.1 puts each line-state word and each macro clock behind a clock gate (see Power), which gives a head 52 clock gates and the block 85,421 cells from synthesis. Release 1.2 adds, for the 120 MHz grade, the sums read a cycle ahead behind one more gate a head, the registered read selects of the line state and the ring node's read stage, 883 registers in all, and synthesis at 8.333 ns gives 86,212 cells by the sign-off's count.
 Line state holds 3,088 of a head's registers. Each of the eight lines has its nominal, working and next centers and its integrator, eight sums in two banks, all of 32 bits, and two visited bits, 386 registers in all.
 Most of the rest of a head's cells are the chain's read select over the 128 line-state words and the 16-way select of the sums at a dwell end. In release 1.0 the load enables of the center words were among them too.
 ``HEADS`` may be set from 6 to 11 and is set to the count that comes nearest 90,000 cells. Six heads give 88,695 cells and seven give 102,685 (see the run record "Trial synthesis and the head count"), so ``HEADS`` is 6, with ten macros: six weight RAMs and the four table banks.
