@@ -281,7 +281,8 @@ up to the pin's maximum transition in the model, which is the grade's transition
 edge. Every SRAM read is launched by the falling edge and captured by the next rising edge, so it limits the
 period at twice its slack, and at tt_025C_1v80 and ff_n40C_1v95 the models' ``clk`` figure is that of an
 SRAM read at a 1.5 ns transition. With a sharp edge at the pin the block needs less, as the table gives
-for A0 on release 1.1's layout. The 120 MHz grade has the same figures.
+for release 1.2's layout (``make handoff``). A0 and the 120 MHz grade share the database and give the same
+figures; the screened grade's clock pin takes 0.9 ns at most.
 
 .. list-table::
    :header-rows: 1
@@ -291,29 +292,37 @@ for A0 on release 1.1's layout. The 120 MHz grade has the same figures.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, model (1.5 ns transition)
-     - 9.041
-     - 5.360
-     - 4.330
-   * - ``clk``, sharp edge
-     - 9.041
-     - 4.897
-     - 3.354
-   * - ``pclk``, model and sharp edge
-     - 5.501
-     - 3.147
-     - 1.953
+   * - ``clk``, A0 and 120 MHz model (1.5 ns transition)
+     - 7.917
+     - 4.671
+     - 4.002
+   * - ``clk``, A0 and 120 MHz, sharp edge
+     - 7.917
+     - 4.428
+     - 3.004
+   * - ``clk``, screened model (0.9 ns transition)
+     - 8.464
+     - 4.499
+     - 3.605
+   * - ``pclk``, A0 and 120 MHz model
+     - 9.252
+     - 4.975
+     - 3.079
+   * - ``pclk``, screened model
+     - 9.947
+     - 5.341
+     - 3.307
 
-At ss_100C_1v60 the ``clk`` figure is set by a path within one head (``head[3].unit.request_out`` to
-``head[3].unit.stage``) at any transition. With a sharp edge it is set at tt_025C_1v80 by a path from
-``head[2].unit.correlator`` into a line sum and at ff_n40C_1v95 by an SRAM read. The ``pclk`` figure is set
-at every corner by the path from the ``core_reset_seen`` synchronizer to the enables of the bridge's held
-request, and the transition does not change it.
+The ss figure of ``clk`` lies under 8.333 ns in A0 and the 120 MHz grade, so the 120 MHz model claims no
+period that the block does not meet. The screened grade's 8.464 ns is over it: the screened grade is signed
+off at 104 MHz only. Every model's figure agrees with flat timing of the routed block within 0.1 ps.
 
-While the scan chains shift, every macro clock gate is open and the macro inputs come from shifting
-registers, so a scan load overwrites the SRAMs at random, as it did in release 1.0, whose macros were clocked
-every cycle. After test the weight RAMs and both pseudo-inverse banks must be written again, and the
-snapshot banks hold no valid record until the solves write them again.
+Each macro wrapper holds its SRAM deselected while ``scan_en`` is high or the core reset is asserted, so a
+scan load leaves the weights and tables as they were. The tester must leave shift mode with ``rst_n`` low:
+``rst_n`` falls after the last shift, ``scan_en`` falls while it is low, and the clocks run under reset
+before ``rst_n`` rises. ``rst_n`` stays high during the shift, because in test mode it reaches the
+asynchronous resets of the port strobes, which are on the chains. Capture cycles, with ``scan_en`` low, may
+access the macros, so after a capture the tables must be written again.
 
 Port budgets
 ============
@@ -513,6 +522,14 @@ A model differs from the flat timing only through the interpolation of its table
 through the slew at its pins, which it was written without. 20 ps leaves room for that, about three times the
 largest difference found (7.8 ps), and is half of the A0 hold uncertainty and a third of the screened grade's,
 so a model that passes cannot take up more than half of the hold margin that the constraints keep.
+
+On release 1.2's layout the check fails for A0 and the 120 MHz grade on one group: the ``bin_*`` input setup
+at ss_100C_1v60, where the model gives 1.899 ns against the flat 1.934 ns, 35.4 ps less. The port
+``bin_last[2]`` has its first cell, a repair buffer, 657 um from its pin, so the model lumps 0.103 pF at the
+pin, and a ``buf_4`` driving that lump takes 0.345 ns, against 0.311 ns into the routed wire, whose resistance
+hides part of its capacitance. The model is pessimistic there, not optimistic. Every other check of the views
+passes for all three grades (34 of 36). A buffer at the pin of every ``bin_*`` port, kept through the repairs,
+is the fix, and it is not in this release.
 
 The netlists and the SPEF files are written from the same database in the same way as the layout flow's,
 and the GDS is copied from it, and none of these is checked further here.

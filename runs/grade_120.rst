@@ -304,7 +304,10 @@ the shared unit +0.459 to +0.503 ns, ``solver:solver`` +0.524 ns, ``in:res_tread
      - 146.0 ps
    * - power on the workload, ss, 104 MHz
      - 111.4 mW
-     - 112.6 mW
+     - 112.6 mW (screened 112.9 mW)
+   * - power on the workload, ss, 120 MHz
+     -
+     - 121.4 mW
 
 The outline is derived again at 55% from the larger cell area: 10.88 um taller, with the same width, pin
 sides and pin order. The tree has 883 more registers and 6 more gates to reach and came out 0.3 ns later,
@@ -322,11 +325,35 @@ worst path inside a head gained 0.06 ns before repair, because 1.6 ns of each br
 common point. It was not adopted. A deliberate skew on single register groups was not tried either, since
 the worst paths at the tree stage spread over many groups (the reasons are in the same section).
 
+Hand-off views
+==============
+
+``make handoff`` built the views of A0, the 120 MHz grade and the screened grade from release 1.2's
+databases. The hand-off extraction now runs as sign-off's does (OpenROAD's extractor from the DEF, with cut
+resistance); the router's own extraction had read release 1.1's worst setup path 0.156 ns slower. The
+models' minimum period is now checked against the block's least period in flat timing, at every transition
+of the model's clock pin up to its limit, as the model writer times it. On release 1.1's layout the models
+agree with flat timing within 0.1 ps at every corner for ``clk`` and ``pclk``; the 9.442 ns of the older
+record came from the layout before the 55% outline (release 1.1's own models gave 9.195 ns, and 9.041 ns
+with the new extraction).
+
+On release 1.2's layout 34 of the 36 checks pass. The models' least period of ``clk`` at ss is 7.917 ns for
+A0 and the 120 MHz grade and 8.464 ns for the screened grade, each within 0.1 ps of flat timing, so the
+120 MHz model claims no period over 8.333 ns and the screened grade does not meet 120 MHz. The two failures
+are one check in A0 and the 120 MHz grade, the ``bin_*`` input setup at ss: 1.899 ns with the model against
+1.934 ns flat (35.4 ps, margin 20 ps). ``bin_last[2]``'s first cell, a repair buffer, lies 657 um from the
+pin, so the model lumps 0.103 pF at the pin, and the chip's ``buf_4`` takes 0.345 ns into that lump against
+0.311 ns into the routed wire. The model is pessimistic there. A buffer kept at every ``bin_*`` pin would
+remove it; the layout was not run again for it in this release.
+
 Not checked
 ===========
 
-* Power at 120 MHz on the workload: the first recording run ran the bench at 104 MHz and failed sign-off's
-  power check; the configuration now passes the bench the 8.333 ns period (see the release record).
+* The hand-off check above fails on the ``bin_*`` ports of A0 and the 120 MHz grade (pessimistic by 35.4 ps).
+
+* Power at 120 MHz: the first recording run of ``tracking_engine_120`` ran the workload at 104 MHz and
+  failed sign-off's power check. The configuration now gives the bench the 8.333 ns period, and run
+  ``g120_power`` measured 121.4 mW (clock group 23.2 mW, SRAMs 50.4 mW as estimated).
 * The screened grade at 120 MHz was not timed by sign-off; it is signed off at 104 MHz only.
 * The SRAM views stay scaled estimates; no characterized slow or fast macro view exists in the kit.
 * The synthesis estimate still reports the clock out of reach (1.87 ns); the layout closes it.

@@ -290,3 +290,35 @@ area without the SRAM macros.
      - none
      - 0
      - 1.37
+   * - :doc:`grade_120` release 1.1's layout at 8.333 ns
+     - sign-off, slack and clocks
+     - -0.706
+     - -3,515
+     - +0.134
+     - none
+     - not run
+     - 1.35
+   * - :doc:`grade_120` attempt 1, at 8.333 ns
+     - sign-off, slack, clocks, electrical
+     - -0.032
+     - -0.03
+     - met, not read
+     - none
+     - not run
+     - not read
+   * - :doc:`grade_120` attempt 2, at 8.333 ns
+     - sign-off, slack, clocks, electrical: electrical failed (``rst_n`` without a buffer)
+     - +0.399
+     - 0
+     - +0.134
+     - none
+     - not run
+     - not read
+   * - :doc:`grade_120` A0, 120 MHz and screened grade, release 1.2, recording runs
+     - sign-off of the recorded figures, ``--record``: 12, 10 (power at 104 MHz failed, measured again) and 13 checks passed
+     - +1.352 / +0.418 / +1.152
+     - 0
+     - +0.136 / +0.136 / +0.065
+     - none
+     - not run
+     - 1.42 / 1.42 / 1.43
