@@ -322,3 +322,11 @@ area without the SRAM macros.
      - none
      - not run
      - 1.42 / 1.42 / 1.43
+   * - :doc:`release_1_2` A0, 120 MHz and screened grade, release 1.2, make signoff from a clean checkout of 2c20443, ``--release``
+     - sign-off, every check: SIGNOFF PASS, 30, 30 and 31 passed
+     - +1.352 / +0.418 / +1.152
+     - 0
+     - +0.136 / +0.136 / +0.065
+     - none
+     - 0
+     - 1.42 / 1.42 / 1.43
