@@ -51,17 +51,15 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# a buffer at every port, so that the outside load never sits on internal logic
-buffer_ports
-
-# The reset ports feed the bypass multiplexers, which nothing may change, so buffer_ports leaves
-# them out. Each gets a buffer of its own at its pin, kept through the repairs.
+# A buffer of the given cell beside an input pin, taking every load of the pin's net. Loads that
+# nothing may change are released for the reconnection only.
 set db [ord::get_db]
-foreach port $reset_ports {
+proc buffer_at_pin {port cell} {
+  set block [ord::get_db_block]
   set net [$block findNet $port]
   set bterm [$block findBTerm $port]
   set buffered [odb::dbNet_create $block ${port}_buffered]
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${port}_port_buffer]
+  set buffer [odb::dbInst_create $block [$::db findMaster $cell] ${port}_port_buffer]
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     set kept [$load isDoNotTouch]
@@ -72,14 +70,54 @@ foreach port $reset_ports {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
-  set box [lindex [$bterm getBPins] 0]
-  set box [$box getBBox]
-  set x [expr {max([$box xMin], [dbu $core_margin])}]
-  set y [$box yMin]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  return $buffer
 }
+
+# a buffer at every port, so that the outside load never sits on internal logic
+buffer_ports
+
+# The reset ports feed the bypass multiplexers, which nothing may change, so buffer_ports leaves
+# them out. Each gets a buffer of its own at its pin, kept through the repairs.
+foreach port $reset_ports {
+  [buffer_at_pin $port $port_buffer_cell] setDoNotTouch 1
+}
+
+# buffer_ports leaves out some other inputs by rules of its own (release 1.2's layout had bin_last[2]
+# and bin_valid[2] driven from their pins to a cell 660 um away). Each signal input with loads
+# gets its buffer here, except the clocks and the inputs that the constraints hold constant.
+# Setup repair may also rebuffer an input pin's net and drop its port buffer for one beside the
+# loads. The pin's wire then lies outside the block's timing model, where a pin holds one lumped
+# capacitance, and the model's input checks part from flat timing. So the net from each input pin
+# to its port buffer is kept as it is; the buffer itself may still be resized.
+set added {}
+set kept_inputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in [concat $clock_ports $unbuffered_inputs]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {$loads eq {}} {
+    puts "input $name: no loads"
+    continue
+  }
+  if {[llength $loads] != 1 || ![regexp {^(input[0-9]+|.*_port_buffer)$} [[[lindex $loads 0] getInst] getName]]} {
+    buffer_at_pin $name $port_buffer_cell
+    lappend added $name
+  }
+  $net setDoNotTouch 1
+  incr kept_inputs
+}
+puts "input port buffers added: [llength $added] ($added)"
+puts "input port nets kept: $kept_inputs"
 global_connect
 
 repair_design

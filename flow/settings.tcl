@@ -68,6 +68,9 @@ set passthrough_east {^passthrough\.east_stage}
 set reset_bypass_pattern {bypass\.bypass$}
 set reset_ports {rst_n presetn}
 set port_buffer_cell sky130_fd_sc_hd__buf_4
+set clock_ports {clk pclk}
+# held by case analysis in the flow's constraints, so the port buffering leaves it out
+set unbuffered_inputs {test_mode}
 set end_strip_min 30.0
 
 # pins
