@@ -58,8 +58,10 @@ proc buffer_at_pin {port cell} {
   set block [ord::get_db_block]
   set net [$block findNet $port]
   set bterm [$block findBTerm $port]
-  set buffered [odb::dbNet_create $block ${port}_buffered]
-  set buffer [odb::dbInst_create $block [$::db findMaster $cell] ${port}_port_buffer]
+  # plain names, since a bus bit's brackets inside a name read differently in a netlist and a SPEF
+  set name [string map {[ _ ] {}} $port]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  set buffer [odb::dbInst_create $block [$::db findMaster $cell] ${name}_port_buffer]
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     set kept [$load isDoNotTouch]
