@@ -3,23 +3,24 @@ Tracking engine integration
 =============================
 
 The tracking engine, ``tracking_engine``, is delivered to the chip as one flat hard block on sky130hd. Its
-outline is 3,261.86 x 1,480.88 um (4.830 mm2), with the long edges north and south. Its signals are routed on
+outline is 3,261.86 x 1,491.76 um (4.866 mm2), with the long edges north and south. Its signals are routed on
 met1 to met4 and every one of its pins lies on the die edge. Met5 belongs to the chip's power mesh, and the
 block's own met5 straps, which cross the whole core, are its supply pins ``VPWR`` and ``VGND``. The block runs
-on two clocks, ``clk`` at 104 MHz and ``pclk`` at 25 MHz, which are asynchronous to each other, and it carries
+on two clocks, ``clk`` at 104 MHz (120 MHz in the 120 MHz grade) and ``pclk`` at 25 MHz, which are asynchronous to each other, and it carries
 the chip's 136-bit raw-capture stream from its west edge to its east edge in two register stages. Ports and
 their behaviour are specified in "Tracking engine interface". This manual gives what the chip must provide and
 what it can rely on at the block's boundary.
 
-Two grades of the block ship: A0, built to the base targets, and the screened navigation grade, an ECO on
-the routed A0 database for tighter hold and transition targets. Macros, pins, clock tree and scan order are
-frozen in the ECO, so both grades have the same outline and pins.
+Three grades of the block ship: A0, built to the base targets; the 120 MHz grade, the same A0 database
+signed off with ``clk`` at 8.333 ns; and the screened navigation grade, an ECO on the routed A0 database for
+tighter hold and transition targets. Macros, pins, clock tree and scan order are frozen in the ECO, so all
+three grades have the same outline and pins.
 
 Views
 =====
 
-``make handoff`` writes the views of each grade from its routed database, into ``build/handoff/a0`` and
-``build/handoff/screened``. It writes nothing into the layout's build folders, and it checks every view
+``make handoff`` writes the views of each grade from its routed database, into ``build/handoff/a0``,
+``build/handoff/grade120`` and ``build/handoff/screened``. It writes nothing into the layout's build folders, and it checks every view
 before it finishes (section Checks of the views).
 
 .. list-table::
@@ -133,13 +134,14 @@ multiple of 0.68 um), so a long group can hold one step of 2.04 um between two n
        ``res_tid[0]`` to ``[3]``, ``res_tready`` and ``res_tvalid``.
 
 The pin script derives every position from the macro rows, so the positions move whenever the floorplan
-does, and the LEF of the grade in use is the reference for them. For the A0 database of release 1.1 the
-check of the views reported the positions below, and the same for the screened grade (run record "Release
-1.1: power on the workload"). Positions run along the edge from the die's lower left corner, to the centres
+does, and the LEF of the grade in use is the reference for them. For the A0 database of release 1.2 the
+check of the views reported the positions below, and the same for the 120 MHz and screened grades (run
+record "Release 1.2: a buffer at every input pin"). Positions run along the edge from the die's lower left corner, to the centres
 of the pins. Each row has three gaps at HEADS = 6, and the tuning words and the bins of a pair of heads pass
 through gaps at the same places in the two rows. The north and south positions are those of release 1.0,
-and the west and east groups moved down with the logic band. The step of 2.04 um falls between
-``apb_pwdata[17]`` and ``[18]`` and between ``raw_out_data[111]`` and ``[112]``.
+and the west and east groups moved with the logic band as the outline grew. The step of 2.04 um falls
+between ``apb_paddr[11]`` and ``[12]``, between ``raw_in_data[84]`` and ``[85]`` and between
+``res_tdata[85]`` and ``[86]``.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +215,28 @@ and the west and east groups moved down with the logic band. The step of 2.04 um
    * - ``raw_in_valid``, ``raw_in_data``
      - west
      - met3
-     - 794.580
-     - 979.540
+     - 804.780
+     - 990.420
    * - ``clk`` to ``apb_pwrite``
      - west
      - met3
-     - 606.220
-     - 732.020
+     - 613.020
+     - 738.820
    * - ``scan_en`` to ``scan_out[16]``
      - west
      - met3
-     - 496.060
-     - 543.660
+     - 499.460
+     - 547.060
    * - ``raw_out_valid``, ``raw_out_data``
      - east
      - met3
-     - 776.220
-     - 961.860
+     - 785.740
+     - 970.700
    * - ``res_tdata[0]`` to ``res_tvalid``
      - east
      - met3
-     - 514.420
-     - 695.300
+     - 518.500
+     - 700.060
 
 Clocks and resets
 =================
@@ -247,7 +249,7 @@ Clocks and resets
      - clock or reset
      - requirement
    * - ``clk``
-     - 9.615 ns (104 MHz) in ``func``, 40 ns in ``shift``
+     - 9.615 ns (104 MHz) in ``func``, 8.333 ns (120 MHz) in the 120 MHz grade's ``func``, 40 ns in ``shift``
      - core clock, rising edge
    * - ``pclk``
      - 40 ns (25 MHz) in both modes
@@ -293,28 +295,28 @@ figures; the screened grade's clock pin takes 0.9 ns at most.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, A0 and 120 MHz model (1.5 ns transition)
-     - 7.917
-     - 4.671
-     - 4.002
+     - 8.087
+     - 5.044
+     - 4.216
    * - ``clk``, A0 and 120 MHz, sharp edge
-     - 7.917
-     - 4.428
-     - 3.004
+     - 8.087
+     - 4.332
+     - 3.225
    * - ``clk``, screened model (0.9 ns transition)
-     - 8.464
-     - 4.499
-     - 3.605
+     - 8.417
+     - 4.973
+     - 3.932
    * - ``pclk``, A0 and 120 MHz model
-     - 9.252
-     - 4.975
-     - 3.079
+     - 7.870
+     - 4.248
+     - 2.588
    * - ``pclk``, screened model
-     - 9.947
-     - 5.341
-     - 3.307
+     - 8.123
+     - 4.381
+     - 2.676
 
 The ss figure of ``clk`` lies under 8.333 ns in A0 and the 120 MHz grade, so the 120 MHz model claims no
-period that the block does not meet. The screened grade's 8.464 ns is over it: the screened grade is signed
+period that the block does not meet. The screened grade's 8.417 ns is over it: the screened grade is signed
 off at 104 MHz only. Every model's figure agrees with flat timing of the routed block within 0.1 ps.
 
 Each macro wrapper holds its SRAM deselected while ``scan_en`` is high or the core reset is asserted, so a
@@ -381,10 +383,10 @@ more weakly than by ``sky130_fd_sc_hd__buf_4``, and every output can drive at le
      - 10.0
      - tester
 
-The first six rows are the targets of the specification, locked in the block's sign-off limits, and both
-grades met them at every corner (run record "Release 1.1: power on the workload"). The scan rows give
+The first six rows are the targets of the specification, locked in the block's sign-off limits, and all
+three grades met them at every corner in release 1.2's release run. The scan rows give
 each scan port a quarter of its chain's clock. ``rst_n`` and ``presetn`` have no budget against a clock. They
-are bounded by one core period (9.615 ns) from the port in ``func``, and by 30 ns in ``shift``, where they
+are bounded by one core period (9.615 ns, 8.333 ns in the 120 MHz grade) from the port in ``func``, and by 30 ns in ``shift``, where they
 bypass their synchronizers and the tester drives them like the scan inputs.
 
 Every budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. In
@@ -392,11 +394,11 @@ the single-file SDC this arrival is that of one register, the clock pin nearest 
 corners, named by ``-reference_pin``. With the timing models the chip sees only the clock pin, so a check of
 the block's ports with the models alone must move each budget by that register's clock arrival: an input
 delay by its late arrival (or its early arrival for the minimum), an output delay by minus its early arrival
-(or minus its late arrival for the minimum). The arrivals are those below (run record "Release 1.1: power on
-the workload"). The ECO's buffers change the loads of the tree's leaf nets slightly, so the screened grade
-has another ``clk`` reference register, ``head[3].unit.lines.line_sums[1].bank_sums[0].value[14]`` against
-A0's ``head[2].unit.lines.integrator[154]``. The ``pclk`` reference register is ``bridge.held_address[8]`` in
-both grades. Once the chip's tree balances the block's clock pins as required above, its own registers
+(or minus its late arrival for the minimum). The arrivals are those below (``make handoff`` on release 1.2's layout, run
+record "Release 1.2: a buffer at every input pin"). The ECO's buffers change the loads of the tree's leaf
+nets slightly, so the screened grade has other reference registers: for ``clk``,
+``head[2].unit.lines.nominal[166]`` against A0's ``head[1].unit.lines.line_sums[6].bank_sums[0].value[32]``,
+and for ``pclk``, ``bridge.held_write`` against A0's ``bridge.apb_prdata[7]``. The 120 MHz grade has A0's. Once the chip's tree balances the block's clock pins as required above, its own registers
 arrive at the same time, and the budgets hold as written between them and the block's pins.
 
 .. list-table::
@@ -407,30 +409,30 @@ arrive at the same time, and the budgets hold as written between them and the bl
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, A0
-     - 3.498 / 3.866
-     - 1.925 / 2.128
-     - 1.286 / 1.422
-   * - ``pclk``, A0
-     - 1.598 / 1.767
-     - 0.873 / 0.965
-     - 0.576 / 0.636
+   * - ``clk``, A0 and 120 MHz
+     - 3.663 / 4.049
+     - 2.010 / 2.221
+     - 1.334 / 1.475
+   * - ``pclk``, A0 and 120 MHz
+     - 2.070 / 2.288
+     - 1.156 / 1.277
+     - 0.772 / 0.853
    * - ``clk``, screened
-     - 3.500 / 3.869
-     - 1.926 / 2.129
-     - 1.287 / 1.422
+     - 3.664 / 4.049
+     - 2.010 / 2.222
+     - 1.336 / 1.477
    * - ``pclk``, screened
-     - 1.588 / 1.756
-     - 0.868 / 0.960
-     - 0.573 / 0.633
+     - 2.064 / 2.281
+     - 1.154 / 1.276
+     - 0.767 / 0.847
 
 The models carry the block's own derates in their setup and hold checks: 5% on cells and wires, and 10% on
 the SRAMs, whose views are typical only. Their delay arcs, from a clock pin to an output and along the clock
 tree, are not derated. The chip must therefore derate the block's instance by 5% early and late with
 ``set_timing_derate -cell_delay``, as it derates its own cells, and must not derate the model's checks
 (``-cell_check``) again. Timed so, with the budgets above, the models give the slack of every port group
-within 7.8 ps of the block's flat timing with its SPEF at every corner, in both grades (run record "Release
-1.1: power on the workload").
+within 11.4 ps of the block's flat timing with its SPEF at every corner, in all three grades (``make
+handoff`` on release 1.2's layout).
 
 That flat timing takes no credit for clock reconvergence, because a chip register that times against the
 block is never clocked through the block's own tree. The block's sign-off timing takes it, along the common
@@ -462,7 +464,7 @@ Power
 =====
 
 ``VPWR`` and ``VGND`` are the block's only supplies, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them
-inside the block. Their pins are the horizontal met5 straps of the block's grid, 53 for ``VPWR`` and 54 for
+inside the block. Their pins are the horizontal met5 straps of the block's grid, 54 for ``VPWR`` and 54 for
 ``VGND``, each 1.6 um wide. Each net's straps lie at a pitch of 27.2 um, the two nets alternate 13.6 um apart,
 and every strap runs across the whole core width, from 10.12 to 3,251.74 um from the die's west edge. The LEF
 gives their shapes.
@@ -519,17 +521,17 @@ the timer's own least period on the grade's SPEF, taken at each transition of th
 model and at the pin's maximum transition, and the worst of these is compared.
 
 A model differs from the flat timing only through the interpolation of its tables in slew and load, and
-through the slew at its pins, which it was written without. 20 ps leaves room for that, about three times the
-largest difference found (7.8 ps), and is half of the A0 hold uncertainty and a third of the screened grade's,
+through the slew at its pins, which it was written without. 20 ps leaves room for that, about twice the largest
+difference found on release 1.2's layout (11.4 ps, ``res_*`` output setup at ss, model pessimistic), and is half of the A0 hold uncertainty and a third of the screened grade's,
 so a model that passes cannot take up more than half of the hold margin that the constraints keep.
 
-On release 1.2's layout the check fails for A0 and the 120 MHz grade on one group: the ``bin_*`` input setup
-at ss_100C_1v60, where the model gives 1.899 ns against the flat 1.934 ns, 35.4 ps less. The port
-``bin_last[2]`` has its first cell, a repair buffer, 657 um from its pin, so the model lumps 0.103 pF at the
-pin, and a ``buf_4`` driving that lump takes 0.345 ns, against 0.311 ns into the routed wire, whose resistance
-hides part of its capacitance. The model is pessimistic there, not optimistic. Every other check of the views
-passes for all three grades (34 of 36). A buffer at the pin of every ``bin_*`` port, kept through the repairs,
-is the fix, and it is not in this release.
+On the layout of release 1.2's first release run the check failed for A0 and the 120 MHz grade on one
+group: the ``bin_*`` input setup at ss_100C_1v60, where the model gave 1.899 ns against the flat 1.934 ns,
+35.4 ps less. The port ``bin_last[2]`` had its first cell, a repair buffer, 657 um from its pin, so the model
+lumped 0.103 pF at the pin. The layout now puts a buffer at every signal input pin and keeps the net from
+pin to buffer through the repairs (run record "Release 1.2: a buffer at every input pin"). On release 1.2's
+layout every check of the views passes for all three grades (36 of 36), and the ``bin_*`` groups are within
+2.5 ps of flat timing at every corner.
 
 The netlists and the SPEF files are written from the same database in the same way as the layout flow's,
 and the GDS is copied from it, and none of these is checked further here.

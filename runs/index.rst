@@ -330,3 +330,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42 / 1.42 / 1.43
+   * - :doc:`port_buffers` A0, 120 MHz and screened grade, a buffer at every input pin, recording runs
+     - sign-off of the recorded figures, ``--record``: 12, 12 and 13 checks passed; ``make handoff`` 36 of 36
+     - +0.985 / +0.246 / +0.639
+     - 0
+     - +0.103 / +0.103 / +0.054
+     - none
+     - not run
+     - 1.42 / 1.42 / 1.43

@@ -112,6 +112,8 @@ sources.VGND = [
   ["met5", 3250.94, 24.48],
 ]
 sources.VPWR = [
+  ["met5", 10.92, 1479.68],
+  ["met5", 3250.94, 1479.68],
   ["met5", 10.92, 1452.48],
   ["met5", 3250.94, 1452.48],
   ["met5", 10.92, 1425.28],
