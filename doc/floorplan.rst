@@ -219,6 +219,13 @@ through the middle gap (1,462 to 1,522 um) and heads 4 and 5 through the east ga
 The bins enter through the south row's gaps at the same places (37 to 54 um, 1,483 to 1,501 um and
 2,728 to 2,745 um). Signal pins use met2, met3 and met4. The supply pins ``VPWR`` and ``VGND`` are on met5.
 
+Every signal input but the clocks and ``test_mode``, which the constraints hold constant, has a buffer at
+its pin, placed at the pin's position in the core, and every output has one before its pin. The net from an
+input pin to its buffer is kept through every repair, so the wire from a pin to the logic, which can be
+hundreds of microns where a head's bins enter at a gap far from its area, is driven by the block's own
+buffer and lies inside the timing models, not on the chip's driver (run record "Release 1.2: a buffer at
+every input pin").
+
 Power grid
 ==========
 

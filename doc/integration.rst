@@ -475,12 +475,13 @@ across the block.
 
 The static IR-drop limit is 3% on each rail at ss_100C_1v60 (48 mV on 1.60 V), and the drops of the chip's
 mesh and of the block's grid add. The block's share is 1% (16 mV) from the ends of its straps to its cells,
-and the chip's mesh takes the other 2% (32 mV) up to those ends. In A0's sign-off the block's grid measured
-7.7 mV on ``VPWR`` (0.48%) and 7.5 mV on ``VGND`` (0.47%), fed at the 106 strap ends of ``VPWR`` and the 108
-of ``VGND``, with 111.4 mW drawn on the bench's workload, and the screened grade measured 7.6 and 7.4 mV at
-111.9 mW (run record "Release 1.1: power on the workload"). The chip's mesh must carry that current, 70 mA
-at 1.60 V, to the block. Of that power, 50.3 mW are the SRAMs, taken as their pin power from the typical
-view and 5 mW each. The block's own
+and the chip's mesh takes the other 2% (32 mV) up to those ends. In release 1.2's release run the block's
+grid measured, on the bench's workload at ss_100C_1v60 and fed at the 108 strap ends of each net, 7.97 mV on
+``VPWR`` (0.50%) and 8.44 mV on ``VGND`` (0.53%) for A0 at 113.7 mW, 8.95 and 9.54 mV (0.60%) for the 120 MHz
+grade at 122.7 mW, and 7.94 and 8.30 mV for the screened grade at 113.9 mW (run record "Release 1.2: make
+signoff from a clean checkout"). The chip's mesh must carry that current, 77 mA at 1.60 V for the 120 MHz
+grade and 71 mA for the others, to the block. The SRAMs' share of that power is taken as their pin power
+from the typical view and 5 mW each, so it is an estimate. The block's own
 sign-off still holds it to the 3% of the specification, so a later run of the block that measures more than
 1% must be reported to the chip as a change of the share.
 

@@ -573,7 +573,7 @@ A head has 53 clock gates: 32 for these words, 16 for the sums, one for the sums
 
 The block's power on the workload at ss_100C_1v60 is 111.4 mW for A0 and 111.9 mW for the screened grade in release 1.1, against 195.7 mW in release 1.0. The run record "Release 1.1: power on the workload" gives it by group before and after these changes.
 The SRAMs' share comes from their typical views, plus 5 mW each as the requirements assume, so it is an estimate.
-The project's target is at most 155 mW, and every sign-off configuration holds the power figure to it. In release 1.2 the workload draws 112.6 mW in A0 and 112.9 mW in the screened grade at 104 MHz, and 121.4 mW in the 120 MHz grade, whose workload runs the core clock at 8.333 ns.
+The project's target is at most 155 mW, and every sign-off configuration holds the power figure to it. In release 1.2 the workload draws 113.7 mW in A0 and 113.9 mW in the screened grade at 104 MHz, and 122.7 mW in the 120 MHz grade, whose workload runs the core clock at 8.333 ns (run record "Release 1.2: a buffer at every input pin").
 
 Scan and test
 =============

@@ -223,6 +223,10 @@ At ff, the scaled views cost 0.021 ns of hold on paths into the macros on releas
 After
 =====
 
+The figures from here to the end are those of the layout of release 1.2's first release run (commit
+2c20443). The layout was run again with a buffer at every input pin, which mends the failing hand-off check
+below; the released layout's figures are in the run record "Release 1.2: a buffer at every input pin".
+
 Release 1.2's layout, runs ``a0_record`` (104 MHz) and ``g120_record`` (120 MHz), ``--record`` runs of the
 slack, clocks, electrical, power and layout checks on the working build.
 

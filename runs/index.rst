@@ -338,3 +338,11 @@ area without the SRAM macros.
      - none
      - not run
      - 1.42 / 1.42 / 1.43
+   * - :doc:`release_1_2` A0, 120 MHz and screened grade, release 1.2, make signoff from a clean checkout of ae5b9da, ``--release``
+     - sign-off, every check: SIGNOFF PASS, 30, 30 and 31 passed
+     - +0.985 / +0.246 / +0.639
+     - 0
+     - +0.103 / +0.103 / +0.054
+     - none
+     - 0
+     - 1.42 / 1.42 / 1.43

@@ -132,7 +132,7 @@ its recording runs.
      - 1.21%; 1.20%
    * - screened ECO: cells added, resized, moved
      - 1,847, 0, 0 (2.14% by sign-off)
-     - 2,414, 0, 0 (2.71% by sign-off)
+     - 2,336, 0, 0 (2.71% by sign-off)
 
 The outline, pins, macros and power grid are unchanged; the die is 3,261.86 x 1,491.76 um.
 
