@@ -8,6 +8,8 @@ if [ "${1:-}" = "--plant" ]; then
   shift
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
+# a patched copy of rtl/, model/, tb/ and tests/ with its own design.json, where SOURCE_ROOT names one
+sources=$(realpath "${SOURCE_ROOT:-$root}")
 build=${1:-$root/build/testbench}
 seed=${BENCH_SEED:-1}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -19,7 +21,7 @@ design() {
 value = json.load(open(sys.argv[1]))
 for key in sys.argv[2:]:
     value = value[int(key) if key.isdigit() else key]
-print('\n'.join(str(item) for item in value) if isinstance(value, list) else value)" "$root/design.json" "$@"
+print('\n'.join(str(item) for item in value) if isinstance(value, list) else value)" "$sources/design.json" "$@"
 }
 
 # sources: kit cells for the clock gates, SRAM models, RTL, the bench, then its internal assertions
@@ -29,12 +31,12 @@ print('\n'.join(str(item) for item in value) if isinstance(value, list) else val
   echo "--timescale $(design bench timescale)"
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
-  for model in "$root"/tb/models/*.sv; do echo "$model"; done
-  design inc | sed "s|^|+incdir+$root/|"
-  design bench inc | sed "s|^|+incdir+$root/|"
-  design files | sed "s|^|$root/|"
-  design bench files | sed "s|^|$root/|"
-  echo "$root/tb/tracking_engine_assertions.sv"
+  for model in "$sources"/tb/models/*.sv; do echo "$model"; done
+  design inc | sed "s|^|+incdir+$sources/|"
+  design bench inc | sed "s|^|+incdir+$sources/|"
+  design files | sed "s|^|$sources/|"
+  design bench files | sed "s|^|$sources/|"
+  echo "$sources/tb/tracking_engine_assertions.sv"
 } > "$build/files.f"
 
 top=$(design bench top)
@@ -64,7 +66,7 @@ if [ "$plant_mode" -eq 1 ]; then
       echo "MISSED $plant ($run, exit $status), log $log"
       [ -n "$first" ] && echo "$first"
     fi
-  done < "$root/tests/cases/assertion_plants.txt"
+  done < "$sources/tests/cases/assertion_plants.txt"
   echo "plants: $passed caught, $failed missed"
   [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
   exit

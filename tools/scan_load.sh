@@ -10,7 +10,8 @@ build=${2:-$root/build/scan_load}
 threads=${THREADS:-4}
 time_limit=${SCAN_LOAD_TIME_LIMIT:-1800}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-models=("$root"/tb/models/*.sv)
+sources=$(realpath "${SOURCE_ROOT:-$root}")
+models=("$sources"/tb/models/*.sv)
 
 if [ ! -f "$netlist" ]; then
   echo "scan load FAILED: no netlist $netlist"
@@ -71,7 +72,7 @@ fi
   echo "-v $cells/sky130_fd_sc_hd.v"
   printf '%s\n' "${models[@]}"
   echo "$netlist"
-  echo "$root/tests/scan_load/scan_load_tb.sv"
+  echo "$sources/tests/scan_load/scan_load_tb.sv"
 } > "$build/files.f"
 
 cd "$build"

@@ -9,7 +9,8 @@ build=${2:-$root/build/scan_shift}
 threads=${THREADS:-4}
 time_limit=${SCAN_SHIFT_TIME_LIMIT:-1800}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-models=("$root"/tb/models/*.sv)
+sources=$(realpath "${SOURCE_ROOT:-$root}")
+models=("$sources"/tb/models/*.sv)
 
 if [ ! -f "$netlist" ]; then
   echo "scan shift FAILED: no netlist $netlist"
@@ -38,7 +39,7 @@ fi
   echo "-v $cells/sky130_fd_sc_hd.v"
   printf '%s\n' "${models[@]}"
   echo "$netlist"
-  echo "$root/tb/scan_shift_tb.sv"
+  echo "$sources/tb/scan_shift_tb.sv"
 } > "$build/files.f"
 
 cd "$build"

@@ -8,6 +8,7 @@ SCAN_SHIFT_SCRIPT := tools/scan_shift.sh
 SCAN_LOAD_SCRIPT := tools/scan_load.sh
 RESET_CHECK_SCRIPT := tools/reset_xcheck.sh
 BENCH_SCRIPT := tools/bench.sh
+DIFFERENCE_SCRIPT := tools/eqcheck_differences.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
 EQUIVALENCE_TOOL := $(shell $(EQCHECK) --version)
 
@@ -27,6 +28,11 @@ endef
 # equivalence of $(EQ_NETLIST) to the RTL in $(EQ_DIR); EQ_MODE scan for a stitched netlist
 define check_equivalence
 	$(tool_environment) sh $(EQUIVALENCE_SCRIPT) "$(EQ_DIR)" "$(EQ_NETLIST)" "$(EQ_STAGES)" "$(EQ_MODE)"
+endef
+
+# next-state points of $(2) that differ from $(1), in the folder $(3), listed in $(4)
+define list_differences
+	$(tool_environment) sh $(DIFFERENCE_SCRIPT) "$(3)" "$(1)" "$(2)" "$(4)"
 endef
 
 # every tool of the flow answers with its version
@@ -59,4 +65,13 @@ define run_layout_check
 	$(layout_environment) LAYOUT=$(2) UTILIZATION_REPORT=$(BUILD)/utilization.log \
 		$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(3).part 2>&1 || { tail -40 $(3).part; exit 1; }
 	mv $(3).part $(3)
+endef
+
+# a functional ECO script $(1) on the routed database $(2), into the build folder $(3), with the netlist
+# patch $(4); log in its finish folder
+define run_functional_stage
+	mkdir -p $(3)/finish
+	$(layout_environment) BUILD_DIR=$(3) START_DATABASE=$(2) NETLIST_PATCH=$(4) \
+		$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(3)/finish/functional.log 2>&1 \
+		|| { tail -30 $(3)/finish/functional.log; exit 1; }
 endef
