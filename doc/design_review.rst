@@ -3,7 +3,7 @@ Tracking engine design review
 =====================================
 
 The plan was reviewed in two rounds by readers who had only the requirements and the plan, and who reported only the faults that they could show with a concrete case. Release 1.1's power changes were reviewed the same way, with their RTL as well.
-Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to T4 come from the review of release 1.1's clock gates, the tied port 1 clock and the new clock tree settings, and U1 to U5 from the review of the plan for the 120 MHz grade of release 1.2. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
+Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to T4 come from the review of release 1.1's clock gates, the tied port 1 clock and the new clock tree settings, U1 to U5 from the review of the plan for the 120 MHz grade of release 1.2, and V1 to V5 from the review of the plan for release 1.3, the integrator limit made as a functional ECO on release 1.2's routed database. The fixes are in "Tracking engine specification", and those that show at the ports also in "Tracking engine interface".
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,28 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to
      - serious
      - The guard also holds the macros deselected while the core reset is asserted, and the exit from shift is made under reset (see T4).
      - scan load simulation, which also fails with a guard on ``scan_en`` alone
+   * - V1
+     - Editing rtl/, tb/ and the constraints in place changes the inputs whose content the synthesis and placement stages hash, so a clean build would synthesize and place A0 anew: not release 1.2's database, and nothing left to compare the ECO's start with.
+     - serious
+     - The frozen design's files stay at release 1.2. The RTL, test and model changes are patches in eco/rev2/, applied by make to a copy under the build folder, and the ECO stage first checks the rebuilt release 1.2 DEF against a committed checksum. Revision 2 has its own configurations with the locked limits and a frozen table.
+     - release run (checksum matched, lock check with tb/ and model/ unchanged, frozen check of revision 2 against release 1.2)
+   * - V2
+     - Own checks, hand-off, screened ECO and the 120 MHz configuration read release 1.2's synthesis and layout folders, so they would pass on the old netlist, and the equivalence checks would compare a netlist holding the limit with release 1.2's synthesis.
+     - serious
+     - Revision 2's synthesis and layout live in a build folder of their own, which every own check, the hand-off views and the three shipping configurations read. The screened ECO starts from that database and copies that synthesis.
+     - gate-level bench of the new tests on revision 2's netlists, own check logs naming revision 2's files, equivalence checks of the three shipping configurations
+   * - V3
+     - The extra bench of the resets in test mode checks ``ENGINE_INFO`` with revision ``8'h01`` too. A patch of tb/ alone leaves it failing on revision 2.
+     - serious
+     - The test patch covers every bench that sign-off or make runs (tb/, tests/bench/, tests/scan_load/). No check is removed, and each changed line is listed with its reason in the run record.
+     - extra bench on the patched RTL and on revision 2's netlists, the run record's list of changed test lines
+   * - V4
+     - A new register hung on the nearest clock leaf can land below one of the shared unit's clock gates (``line_bank``, ``result_bank``), whose leaves lie among the servo's registers, and would then capture only when that line's gate opens.
+     - serious
+     - The ECO stage walks each new register's own clock from its port through buffers and inverters only, so a leaf below a clock gate is never a candidate, and it adds at most three sinks to a leaf, giving each leaf's slew.
+     - equivalence checks (clock source of every register), gate-level bench of the limit tests, sign-off clocks check
+   * - V5
+     - A clamp and a clearing write of ``ENGINE_FLAGS`` in the same cycle cannot be placed from the ports, because the write crosses the bridge's synchronizer and the clamp's cycle follows the servo pipeline.
+     - serious
+     - The rule is a bound assertion on the RTL, seen to fire on a planted fault. Port-level tests cover the flag's set, its clear after a service has ended and a second set. On the netlists only equivalence covers the rule.
+     - assertion plant run, RTL bench with the assertion bound, run record

@@ -216,9 +216,18 @@ The shared unit serves heads whose update request is up, one at a time, in round
   | d = sat32(i' + ((KP x e) >>> 16))
   | ``NEXT`` = ``NOMINAL`` + d (modulo 2^32), and ``INTEGRATOR`` = i'
 
+* in revision 2, with the integrator limit enabled (``SERVO_ILIMIT[31]``) and L = ``SERVO_ILIMIT[30:0]``, the integrator is bounded before it is used:
+
+  | i' = clamp(sat32(i + ((KI x e) >>> 16)), -L, L)
+  | d = sat32(i' + ((KP x e) >>> 16)) with the clamped i'
+  | ``NEXT`` = ``NOMINAL`` + d (modulo 2^32), and ``INTEGRATOR`` = i'
+
+  A clamp that changes the value (sat32(...) above L or below -L) sets ``ENGINE_FLAGS[0]``. With the limit disabled revision 2 computes exactly as revision 1.
+
 * for a line that was not visited in the finished sweep, ``NEXT`` and ``INTEGRATOR`` are left as they are and d = ``NEXT`` - ``NOMINAL`` (modulo 2^32, as a signed number).
 
-Here KI x e and KP x e are exact 48-bit products of a 16-bit and a 32-bit two's-complement number, ``>>>`` is an arithmetic shift, and sat32 saturates to the 32-bit two's-complement range.
+Here KI x e and KP x e are exact 48-bit products of a 16-bit and a 32-bit two's-complement number, ``>>>`` is an arithmetic shift, and sat32 saturates to the 32-bit two's-complement range. clamp(v, -L, L) is v limited to the range from -L to L, so L = 0 holds the integrator at zero, and with L = 2^31 - 1 only a sum that saturates at -2^31 is changed, to -(2^31 - 1).
+A host write of ``INTEGRATOR`` is stored as written, beyond L too. The limit applies at that line's next servo, and a line that is not visited is left as it is.
 
 The solve then gives four results y0 to y3 (Bx, By, Bz and T) from the head's pseudo-inverse P (4 x 8 coefficients, 16-bit two's complement) and offsets o (32-bit two's complement) in the pseudo-inverse bank in use:
 
@@ -368,7 +377,7 @@ Engine registers
    * - ``0xF000``
      - ``ENGINE_INFO``
      - ro
-     - ``{16'h4D54, 8'h01, HEADS}``
+     - ``{16'h4D54, 8'h02, HEADS}``; ``[15:8]`` is the revision, ``8'h01`` in revision 1
    * - ``0xF004``
      - ``RUN``
      - rw
@@ -405,8 +414,17 @@ Engine registers
      - ``HEAD_PENDING``
      - ro
      - one bit a head, as ``HEAD_STATUS[1]``
+   * - ``0xF028``
+     - ``SERVO_ILIMIT``
+     - rw, E
+     - ``[30:0]`` integrator limit L, ``[31]`` limit enable; revision 2
+   * - ``0xF02C``
+     - ``ENGINE_FLAGS``
+     - rw1c
+     - ``[0]`` integrator limited; a 1 written clears the flag, and a flag set in the same cycle stays set; revision 2
 
 The engine is running while any head is running or pending, or the shared unit is busy. Access E is refused while the engine is running.
+Engine registers reset with the core reset to zero, ``SERVO_ILIMIT`` and ``ENGINE_FLAGS`` included. In revision 1 the offsets ``0xF028`` and ``0xF02C`` are not mapped.
 
 A ``COMMAND`` bit written while the same change is already pending has no further effect.
 The pseudo-inverse bank in use changes at the start of the next head's service, or at once if the shared unit is idle.
