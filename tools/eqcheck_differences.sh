@@ -22,6 +22,7 @@ liberty=$(for lib in $CELL_LIB $MACRO_LIBS; do printf "'%s', " "$(realpath "$lib
     echo "clock: ['clk', 'pclk']"
     # one sweep that lists every point that differs, in place of a proof that stops at the first
     echo "search: points"
+    echo "max_reported_differences: 100000"
     echo "budget_wall_s: $EQCHECK_WALL_S"
     echo "threads: $THREADS"
     echo "report_json: 'report.json'"
@@ -39,11 +40,18 @@ import sys
 
 report = json.load(open(sys.argv[1]))
 status = int(sys.argv[3])
-codes = [reason.get("code") for reason in report.get("reasons", [])]
-failing = report.get("diagnosis", {}).get("failing", [])
-if status != 2 or "points-left" not in codes or not failing:
+reasons = report.get("reasons", [])
+codes = [reason.get("code") for reason in reasons]
+left = [reason for reason in reasons if reason.get("code") == "points-left"]
+if status != 2 or codes != ["points-left"] or not left[0].get("objects"):
     sys.exit("differences: no list of differing points (exit %d, reasons %s)" % (status, codes))
-names = sorted(set(point["candidate"] for point in failing))
+points = left[0]["objects"]
+if len(points) != left[0].get("objects_count"):
+    sys.exit("differences: %d of %d points listed" % (len(points), left[0].get("objects_count")))
+undecided = [point for point in points if not point.startswith("differs ")]
+if undecided:
+    sys.exit("differences: %d points not decided, such as %s" % (len(undecided), undecided[0]))
+names = sorted(set(point.split(" ", 1)[1] for point in points))
 with open(sys.argv[2], "w") as stream:
     stream.write("# next-state points that differ from the frozen synthesis, listed by the equivalence checker\n")
     for name in names:

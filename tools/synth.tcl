@@ -43,7 +43,13 @@ set bypasses [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2
 if {[llength $bypasses]} {
     set_dont_touch $bypasses
 }
-synthesize -stages $out/stages
+# Synthesis for the frozen design and revision 2 runs with the tool's defaults. A patch for a routed
+# database takes its new logic from a build for speed (SYNTH_GOAL), since nothing around it can move.
+set build_options {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set build_options $::env(SYNTH_GOAL)
+}
+synthesize {*}$build_options -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/results.rpt

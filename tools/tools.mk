@@ -10,6 +10,8 @@ RESET_CHECK_SCRIPT := tools/reset_xcheck.sh
 BENCH_SCRIPT := tools/bench.sh
 DIFFERENCE_SCRIPT := tools/eqcheck_differences.sh
 SYNTH_TOOL := $(shell $(GATESYN) --version)
+# build options of the patch logic of a functional ECO
+PATCH_SYNTH_GOAL := -goal speed
 EQUIVALENCE_TOOL := $(shell $(EQCHECK) --version)
 
 tool_environment = TOP=$(TOP) HEADS=$(HEADS) THREADS=$(THREADS) CELL_LIB="$(CELL_LIB)" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -20,7 +22,7 @@ tool_environment = TOP=$(TOP) HEADS=$(HEADS) THREADS=$(THREADS) CELL_LIB="$(CELL
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(SYNTH_DIR)
-	$(tool_environment) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) \
+	$(tool_environment) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_GOAL="$(SYNTH_GOAL)" \
 		$(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-046\|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
