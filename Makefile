@@ -47,12 +47,13 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/grade120/func.sdc
 SDC_FILES := $(wildcard constraints/func/*.sdc) $(wildcard constraints/grade120/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_GOAL ?=
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: $(MACRO_LIBS) FORCE
 	@python3 scripts/stage_inputs.py $@ design.json $(RTL_FILES) $(SDC_FILES) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) \
-		$(SYNTH_SCRIPT) tools/tools.mk -- HEADS=$(HEADS) "$(SYNTH_TOOL)"
+		$(SYNTH_SCRIPT) tools/tools.mk -- HEADS=$(HEADS) "$(SYNTH_TOOL)" "$(SYNTH_GOAL)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(synthesize)
@@ -133,7 +134,11 @@ $(BUILD)/eco/inputs.sha256: $(call stage_db,route) FORCE
 $(BUILD)/finish/inputs.sha256: $(call stage_db,eco) FORCE
 	@python3 scripts/stage_inputs.py $@ $(call stage_db,eco) flow/finish.tcl $(FLOW_SETTINGS)
 
+# a make for a build that an ECO made (LAYOUT_FLOW=no) never runs the layout flow on it
+LAYOUT_FLOW ?= yes
+ifeq ($(LAYOUT_FLOW),yes)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_db,$(stage)): $(BUILD)/$(stage)/inputs.sha256 ; $$(call run_layout_stage,$(stage))))
+endif
 
 # GDS by stream-out of the final DEF, with the cells' and macros' layouts and the kit's layer map
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -333,14 +338,24 @@ OWN_CHECKS := check-macro-inputs utilization check-floorplan hold-buffers scan-s
 
 SIGNOFF_120_DIR := build/signoff/$(TOP)_120
 
-.PHONY: signoff signoff-a0 signoff-120
+# The shipping grades are revision 2 at 104 and 120 MHz and the screened grade on revision 2. The frozen
+# release 1.2 database is rebuilt and checked against its checksum on the way; its own configurations
+# run under signoff-frozen.
+.PHONY: signoff signoff-frozen signoff-a0 signoff-120
 signoff: finish gds
+	@failed=""; \
+	$(MAKE) signoff-rev2 || failed="$$failed rev2"; \
+	$(MAKE) signoff-rev2-120 || failed="$$failed rev2-120"; \
+	$(MAKE) screened-rev2-signoff || failed="$$failed screened"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "revision 2 at 104 and 120 MHz and the screened grade: own checks and sign-off passed"
+
+signoff-frozen: finish gds
 	@failed=""; \
 	$(MAKE) signoff-a0 || failed="$$failed a0"; \
 	$(MAKE) signoff-120 || failed="$$failed 120"; \
-	$(MAKE) screened-signoff || failed="$$failed screened"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "A0 at 104 and 120 MHz and screened grade: own checks and sign-off passed"
+	echo "release 1.2 at 104 and 120 MHz: own checks and sign-off passed"
 
 # the 120 MHz grade is the A0 database under its own clock, so the own checks of A0 stand for it
 signoff-120: finish gds
@@ -355,6 +370,176 @@ signoff-a0: finish gds
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# revision 2
+# Revision 2 adds the servo's integrator limit by a functional ECO on the routed release 1.2 database. The
+# frozen design's files stay as they are; the ECO's RTL and test changes are patches in eco/rev2/, applied
+# to a copy in $(REV2)/source, whose design file is eco/rev2/design.json.
+ifeq ($(BUILD),build/$(TOP))
+REV2 := build/$(TOP)_rev2
+REV2_SOURCE := $(REV2)/source
+REV2_RTL_FILES := $(addprefix $(REV2_SOURCE)/,$(shell python3 scripts/design_files.py files))
+REV2_SYNTH := $(REV2)/synth/$(TOP).v
+REV2_FINISH := $(REV2)/finish
+REV2_DB := $(REV2_FINISH)/$(TOP).odb
+REV2_DEF := $(REV2_FINISH)/$(TOP).def
+REV2_NETLIST := $(REV2_FINISH)/$(TOP).v
+REV2_GDS := $(REV2_FINISH)/$(TOP).gds
+REV2_PATCHES := eco/rev2/rtl.patch eco/rev2/bench.patch
+RELEASE_1_2_CHECKSUM := eco/rev2/release_1_2.sha256
+rev2_make = $(MAKE) BUILD=$(REV2) RTL_FILES="$(REV2_RTL_FILES)" SOURCE_ROOT=$(REV2_SOURCE) LAYOUT_FLOW=no
+
+.PHONY: rev2 rev2-source rev2-synth rev2-release-check rev2-patch rev2-gds
+rev2: $(REV2_GDS)
+
+$(REV2)/source.sha256: FORCE
+	@mkdir -p $(REV2)
+	@python3 scripts/stage_inputs.py $@ rtl model tb tests $(REV2_PATCHES) eco/rev2/design.json
+
+$(REV2_SOURCE)/design.json: $(REV2)/source.sha256
+	rm -rf $(REV2_SOURCE)
+	mkdir -p $(REV2_SOURCE)
+	cp -r rtl model tb tests $(REV2_SOURCE)
+	for patch in $(REV2_PATCHES); do patch -d $(REV2_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	sed 's|$(REV2_SOURCE)/||' eco/rev2/design.json > $@
+
+rev2-source: $(REV2_SOURCE)/design.json
+
+# synthesis of the patched copy, with the same script, constraints and libraries as the frozen design,
+# and a build of it for speed from which the patch takes its logic
+REV2_PATCH_SYNTH := $(REV2)/patch_synth/$(TOP).v
+
+rev2-synth: rev2-source
+	$(rev2_make) synth macro-views
+	$(rev2_make) synth SYNTH_DIR=$(REV2)/patch_synth SYNTH_GOAL="$(PATCH_SYNTH_GOAL)"
+
+# the start: the rebuilt release 1.2 database must be the released one
+$(REV2)/release.checked: $(call stage_db,finish) $(RELEASE_1_2_CHECKSUM)
+	sha256sum -c $(RELEASE_1_2_CHECKSUM)
+	touch $@
+
+rev2-release-check: $(REV2)/release.checked
+
+# next-state points that differ between the two syntheses, and the netlist patch for the routed database
+REV2_PATCH := $(REV2)/patch/patch.tcl
+
+$(REV2)/patch/inputs.sha256: rev2-synth $(call stage_db,finish) FORCE
+	@mkdir -p $(REV2)/patch
+	@python3 scripts/stage_inputs.py $@ $(REV2_SYNTH) $(REV2_PATCH_SYNTH) $(SYNTH_NETLIST) $(BUILD)/finish/$(TOP).v $(CELL_LIB) $(MACRO_LIBS) \
+		scripts/stand_in_registers.py scripts/netlist_patch.py $(DIFFERENCE_SCRIPT) tools/tools.mk -- "$(EQUIVALENCE_TOOL)"
+
+$(REV2_PATCH): $(REV2)/patch/inputs.sha256
+	rm -f $@
+	python3 scripts/stand_in_registers.py $(SYNTH_NETLIST) $(REV2_SYNTH) --liberty $(CELL_LIB) $(MACRO_LIBS) \
+		--output $(REV2)/patch/frozen_with_stand_ins.v
+	$(call list_differences,$(REV2)/patch/frozen_with_stand_ins.v,$(REV2_SYNTH),$(REV2)/patch/differences,$(REV2)/patch/points.txt)
+	python3 scripts/netlist_patch.py $(SYNTH_NETLIST) $(REV2_PATCH_SYNTH) $(BUILD)/finish/$(TOP).v --liberty $(CELL_LIB) $(MACRO_LIBS) \
+		--points $(REV2)/patch/points.txt --patch $@.part --report $(REV2)/patch/patch.json
+	mv $@.part $@
+
+rev2-patch: $(REV2_PATCH)
+
+# the ECO stage on the routed release 1.2 database, with the macro views of the frozen build
+REV2_INPUTS := eco/rev2/functional.tcl eco/rev2/settings.tcl eco/settings.tcl $(wildcard constraints/grade120/*.sdc) \
+	$(wildcard constraints/shift/*.sdc) $(SDC_FILES) $(FLOW_SETTINGS) tools/tools.mk
+
+$(REV2_FINISH)/inputs.sha256: $(REV2_PATCH) FORCE
+	@mkdir -p $(REV2_FINISH)
+	@python3 scripts/stage_inputs.py $@ $(call stage_def,finish) $(REV2_PATCH) $(REV2_INPUTS) -- "$(LAYOUT_TOOL)"
+
+$(REV2_DB): $(REV2_FINISH)/inputs.sha256 $(REV2)/release.checked
+	rm -f $(REV2_DB) $(REV2_DEF) $(REV2_NETLIST)
+	$(call run_functional_stage,eco/rev2/functional.tcl,$(call stage_db,finish),$(REV2),$(REV2_PATCH))
+	grep "^release:\|^patch\|^scan:\|^clock \|^round \|^functional eco" $(REV2_FINISH)/functional.log
+
+$(REV2_NETLIST) $(REV2_DEF): $(REV2_DB) ;
+
+$(REV2_GDS): $(REV2_DB) scripts/stream_gds.py
+	rm -f $(REV2_FINISH)/partial.gds
+	klayout -zz -r scripts/stream_gds.py -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" -rd layer_map=$(LAYER_MAP) \
+		-rd cells="$(CELL_GDS) $(MACRO_GDS)" -rd design_def=$(REV2_DEF) -rd gds=$(REV2_FINISH)/partial.gds \
+		> $(REV2_FINISH)/gds.log 2>&1 || { tail -20 $(REV2_FINISH)/gds.log; exit 1; }
+	mv $(REV2_FINISH)/partial.gds $@
+	grep "pin shapes" $(REV2_FINISH)/gds.log
+
+rev2-gds: $(REV2_GDS)
+
+# the frozen check's exceptions, written from the stage's patch list and committed
+.PHONY: rev2-frozen-except
+rev2-frozen-except: $(REV2_DB)
+	python3 scripts/frozen_except.py $(REV2_FINISH)/patch_list.txt signoff/$(TOP)_rev2.frozen.toml
+
+# own checks of revision 2, on its synthesis, its routed database and the patched copy
+.PHONY: rev2-macro-inputs rev2-equivalence rev2-routed-equivalence rev2-hold-buffers rev2-scan-order rev2-scan-shift \
+	rev2-scan-load rev2-reset-check rev2-bench rev2-bench-plant
+rev2-macro-inputs: rev2-synth
+	$(MAKE) check-macro-inputs MACRO_CHECK_NETLIST=$(REV2_SYNTH) MACRO_CHECK_LOG=$(REV2)/synth/macro_inputs.log
+
+# These run in revision 2's own make, which has the patched RTL and never builds the frozen flow.
+rev2-equivalence: rev2-synth
+	$(rev2_make) equivalence EQ_NETLIST=$(REV2_SYNTH) EQ_STAGES=$(REV2)/synth/stages EQ_DIR=$(REV2)/equivalence
+
+rev2-routed-equivalence: $(REV2_NETLIST)
+	$(rev2_make) equivalence EQ_NETLIST=$(REV2_NETLIST) EQ_MODE=scan EQ_STAGES= EQ_DIR=$(REV2)/routed_equivalence
+
+rev2-hold-buffers: $(REV2_DEF)
+	$(call run_layout_check,scripts/hold_buffer_share.tcl,$(REV2_DEF),$(REV2)/hold_buffers.log)
+	@tail -n 1 $(REV2)/hold_buffers.log
+
+# every frozen register keeps its place in its chain; the new registers are listed with their chains
+rev2-scan-order: $(REV2_NETLIST)
+	mkdir -p $(REV2)/scan_order
+	python3 scripts/scan_chains.py $(BUILD)/finish/$(TOP).v --top $(TOP) --models $(SCAN_MODELS) \
+		--table $(REV2)/scan_order/release.svh --order $(REV2)/scan_order/release.txt
+	python3 scripts/scan_chains.py $(REV2_NETLIST) --top $(TOP) --models $(SCAN_MODELS) \
+		--table $(REV2)/scan_order/rev2.svh --order $(REV2)/scan_order/rev2.txt
+	python3 scripts/chain_order.py $(REV2)/scan_order/release.txt $(REV2)/scan_order/rev2.txt --added $(REV2)/patch/patch.json
+
+rev2-scan-shift: $(REV2_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(REV2_NETLIST) SCAN_DIR=$(REV2)/scan_shift SOURCE_ROOT=$(REV2_SOURCE)
+
+rev2-scan-load: $(REV2_NETLIST)
+	$(MAKE) scan-load SCAN_LOAD_NETLIST=$(REV2_NETLIST) SCAN_LOAD_DIR=$(REV2)/scan_load SOURCE_ROOT=$(REV2_SOURCE)
+
+rev2-reset-check: rev2-source
+	SOURCE_ROOT=$(REV2_SOURCE) RESET_CHECK_DIR=$(abspath $(REV2)/reset_xcheck) $(MAKE) reset-check
+
+rev2-bench: rev2-source
+	SOURCE_ROOT=$(REV2_SOURCE) $(MAKE) bench BENCH_DIR=$(REV2)/testbench
+
+rev2-bench-plant: rev2-source
+	SOURCE_ROOT=$(REV2_SOURCE) $(MAKE) bench-plant BENCH_PLANT_DIR=$(REV2)/testbench_plant
+
+# sign-off of revision 2 at 104 and 120 MHz; the 120 MHz grade is the same database under its own clock
+REV2_OWN_CHECKS := rev2-macro-inputs rev2-equivalence rev2-hold-buffers rev2-scan-order rev2-scan-shift rev2-scan-load \
+	rev2-reset-check rev2-routed-equivalence
+REV2_SIGNOFF_DIR := build/signoff/$(TOP)_rev2
+REV2_120_SIGNOFF_DIR := build/signoff/$(TOP)_rev2_120
+
+.PHONY: signoff-rev2 signoff-rev2-120 screened-rev2 screened-rev2-signoff
+signoff-rev2: rev2
+	@failed=""; \
+	for check in $(REV2_OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(TOP)_rev2.toml --out $(REV2_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "revision 2 own checks passed: $(REV2_OWN_CHECKS)"
+
+signoff-rev2-120: rev2
+	signoff run signoff/$(TOP)_rev2_120.toml --out $(REV2_120_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+# the screened grade ships with the change: its ECO starts from revision 2's database and synthesis
+screened-rev2: rev2
+	$(rev2_make) screened REMAKE_A0=no
+
+screened-rev2-signoff: rev2
+	$(rev2_make) screened-signoff REMAKE_A0=no
+
+.PHONY: screened-rev2-scan-order screened-rev2-equivalence screened-rev2-frozen-equivalence
+screened-rev2-scan-order screened-rev2-equivalence screened-rev2-frozen-equivalence: screened-rev2
+	$(rev2_make) $(subst -rev2,,$@) REMAKE_A0=no
+endif
+
 # hand-off views
 HANDOFF_DIR ?= build/handoff
 SCREENED_FINISH ?= $(SCREENED_BUILD)/finish
@@ -368,9 +553,11 @@ HANDOFF_COMMON := scripts/handoff_common.tcl flow/settings.tcl
 HANDOFF_EXTRACTOR ?= openroad
 handoff_extractor_version = $(shell $(HANDOFF_EXTRACTOR) -version)
 
-handoff_finish_a0 = $(BUILD)/finish
+# the grades that ship: revision 2 at 104 MHz (a0) and 120 MHz (grade120), and the screened grade on it
+HANDOFF_BASE_FINISH ?= $(if $(REV2_FINISH),$(REV2_FINISH),$(BUILD)/finish)
+handoff_finish_a0 = $(HANDOFF_BASE_FINISH)
 handoff_finish_screened = $(SCREENED_FINISH)
-handoff_finish_grade120 = $(BUILD)/finish
+handoff_finish_grade120 = $(HANDOFF_BASE_FINISH)
 handoff_sdc_a0_func = constraints/func/$(TOP).sdc
 handoff_sdc_a0_shift = constraints/shift/$(TOP).sdc
 handoff_sdc_screened_func = $(SCREENED_SDC_FUNC)

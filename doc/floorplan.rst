@@ -443,6 +443,15 @@ The flow keeps the builder's tree from the pin. The trunk did not give fewer lev
 measure that the structure was meant to improve, and the worst path inside a head gained 0.06 ns before
 repair.
 
+The added latency lay below the taps, not in the trunk. The trunk brought the edge to the tap drivers'
+outputs at about 2.4 ns, close to the builder's own tree at the same distance from the pin. The builder's
+trees below the taps then took 2.5 to 2.8 ns, of which about 1.6 ns lay below the common point of a
+head's own paths, and every tap was padded to head 1, the tap with the deepest gated branch. The 4.9 to
+5.2 ns of the trial are therefore not a limit of the outline. A next tree would put each head's clock
+gates beside its tap, so that gated and free branches start at the tap, build the tap trees to a common
+depth instead of padding them to the deepest one, and keep the trunk, so that the registers' latency
+comes to the trunk's 2.4 ns plus one tap tree.
+
 After the tree the port budgets are read again, so that they count from the mean clock arrival, and
 setup and hold are repaired at the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners with a
 hold margin of 0.15 ns on estimated wires. After detailed routing, a repair stage extracts the wires with

@@ -249,8 +249,10 @@ Integrator limit
 Revision 2 bounds each line's integrator to the range that ``SERVO_ILIMIT`` gives ("Tracking engine interface, section Servo and solve"), so that a line that was lost for a while does not come back with an integrator wound up to 2^31 - 1.
 The integrator's add follows the KI product register and feeds both the ``INTEGRATOR`` write-back and the deviation's add one cycle later, when the KP product arrives.
 On release 1.2's layout that add had 0.38 ns to spare at 8.333 ns and ss, too little for a compare and a select in series with it.
-The shared unit therefore forms i - L - 1 and i + L in the cycle before the product, beside the integrator word that it takes then, and adds the product to all three in parallel.
-The signs of the two extra sums choose L, -L or the sum itself, in place of sat32's bounds when the limit is enabled, so the clamp adds one selection after the add and no pipeline stage, and a head's service takes as many cycles as in revision 1.
+The shared unit therefore takes the integrator word a second time, one cycle earlier than for the add, and forms i - L - 1 and i + L from that register in the cycle before the product arrives.
+The product is then added to the integrator and to both of these in parallel, and the signs of the two extra sums choose L, -L or the sum itself, in place of sat32's bounds when the limit is enabled.
+The clamp so adds one selection after the add and no stage to the servo, and a head's service takes as many cycles as in revision 1 (374 cycles for the bench's solve figure in both).
+The line's buffer holds the integrator word from the line's first read until its second operation has left the pipeline, so the earlier copy is the same word.
 ``SERVO_ILIMIT`` can only be written while the engine is idle (access E), but its paths are timed as single-cycle paths all the same.
 A clamp that changes a value raises a one-cycle pulse, registered in the shared unit, that sets ``ENGINE_FLAGS[0]`` in the control registers in the next cycle.
 

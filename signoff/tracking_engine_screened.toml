@@ -1,10 +1,10 @@
 include = ["signoff/tracking_engine_screened.limits.toml", "signoff/tracking_engine.sources.toml"]
-design = "design.json"
+design = "eco/rev2/design.json"
 
-# the screened build and the A0 build that it starts from; a development run names others with -D
+# the screened build and revision 2's build that it starts from; a development run names others with -D
 [vars]
 build = "build/tracking_engine_screened"
-a0 = "build/tracking_engine"
+a0 = "build/tracking_engine_rev2"
 
 [files]
 synth = "$build/synth/tracking_engine.v"
@@ -14,7 +14,7 @@ gds = "$build/finish/tracking_engine.gds"
 [frozen]
 start = "$a0/finish/tracking_engine.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the screened grade is an ECO on the routed A0 database that adds and resizes cells only"
+reason = "the screened grade is an ECO on the routed revision 2 database that adds and resizes cells only"
 
 # goals of the ECO: no A0 instance moves or goes, and the changes stay within 3% of the synthesized
 # cells, which are fewer than the placed instances that the specification counts
@@ -42,14 +42,14 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { slow = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+model = ["build/tracking_engine_rev2/source/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { slow = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+model = ["build/tracking_engine_rev2/source/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
 name = "func"
@@ -181,5 +181,5 @@ reason = "the scan chains are stitched by location after global placement"
 # resets in test mode, with scan_en low and the clocks running
 [[extra_bench]]
 top = "tracking_engine_extra_tb"
-files = ["tests/bench/tracking_engine_extra_tb.sv"]
+files = ["build/tracking_engine_rev2/source/tests/bench/tracking_engine_extra_tb.sv"]
 timescale = "1ns/1ps"
