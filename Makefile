@@ -439,7 +439,7 @@ $(REV2_PATCH): $(REV2)/patch/inputs.sha256
 rev2-patch: $(REV2_PATCH)
 
 # the ECO stage on the routed release 1.2 database, with the macro views of the frozen build
-REV2_INPUTS := eco/rev2/functional.tcl eco/rev2/settings.tcl eco/settings.tcl $(wildcard constraints/grade120/*.sdc) \
+REV2_INPUTS := eco/rev2/functional.tcl eco/rev2/settings.tcl $(wildcard constraints/grade120/*.sdc) \
 	$(wildcard constraints/shift/*.sdc) $(SDC_FILES) $(FLOW_SETTINGS) tools/tools.mk
 
 $(REV2_FINISH)/inputs.sha256: $(REV2_PATCH) FORCE
@@ -463,10 +463,16 @@ $(REV2_GDS): $(REV2_DB) scripts/stream_gds.py
 
 rev2-gds: $(REV2_GDS)
 
+# the routed picture of the documents is revision 2's layout
+.PHONY: rev2-picture
+rev2-picture: $(REV2_DEF)
+	klayout -zz -r scripts/layout_picture.py -rd lefs="$(PICTURE_LEFS)" -rd layout=$(REV2_DEF) \
+		-rd picture=doc/layout_routed.png -rd width=1200 -rd height=560 -rd routing=1
+
 # the frozen check's exceptions, written from the stage's patch list and committed
 .PHONY: rev2-frozen-except
 rev2-frozen-except: $(REV2_DB)
-	python3 scripts/frozen_except.py $(REV2_FINISH)/patch_list.txt signoff/$(TOP)_rev2.frozen.toml
+	python3 scripts/frozen_except.py $(REV2_FINISH)/patch_list.txt signoff/$(TOP)_rev2.frozen.toml --start $(call stage_def,finish)
 
 # own checks of revision 2, on its synthesis, its routed database and the patched copy
 .PHONY: rev2-macro-inputs rev2-equivalence rev2-routed-equivalence rev2-hold-buffers rev2-scan-order rev2-scan-shift \

@@ -11,10 +11,12 @@ the chip's 136-bit raw-capture stream from its west edge to its east edge in two
 their behaviour are specified in "Tracking engine interface". This manual gives what the chip must provide and
 what it can rely on at the block's boundary.
 
-Three grades of the block ship: A0, built to the base targets; the 120 MHz grade, the same A0 database
-signed off with ``clk`` at 8.333 ns; and the screened navigation grade, an ECO on the routed A0 database for
-tighter hold and transition targets. Macros, pins, clock tree and scan order are frozen in the ECO, so all
-three grades have the same outline and pins.
+Three grades of the block ship, all of revision 2 (release 1.3): the base grade at 104 MHz, built to the
+base targets; the 120 MHz grade, the same database signed off with ``clk`` at 8.333 ns; and the screened
+navigation grade, an ECO on that database for tighter hold and transition targets. Revision 2 is itself a
+functional ECO on release 1.2's routed A0 database, which adds the servo's integrator limit (section
+Revision 2). Macros, pins, outline, power grid and clock tree are those of release 1.2 in every grade, so
+all three grades have release 1.2's outline and pins.
 
 Views
 =====
@@ -67,20 +69,21 @@ Grades
      - ``build/handoff/grade120``
      - ``build/handoff/screened``
    * - routed database
-     - ``build/tracking_engine/finish``
-     - ``build/tracking_engine/finish``
+     - ``build/tracking_engine_rev2/finish``
+     - ``build/tracking_engine_rev2/finish``
      - ``build/tracking_engine_screened/finish``
    * - constraints
      - ``constraints/func`` and ``constraints/shift``
      - ``constraints/grade120``: the A0 constraints with ``clk`` and its bounds at 8.333 ns
      - ``constraints/screened``: the A0 constraints with 60 ps hold uncertainty and 0.9 ns maximum transition
    * - sign-off configuration
-     - ``tracking_engine``
-     - ``tracking_engine_120``
+     - ``tracking_engine_rev2``
+     - ``tracking_engine_rev2_120``
      - ``tracking_engine_screened``
 
-The 120 MHz grade is the A0 database signed off at 8.333 ns, so its GDS, LEF, netlists and SPEF files are
-those of A0. It still has a folder of its own, because its SDC files and the models written from them are
+The folder ``a0`` holds revision 2's views at 104 MHz, the base grade of this release. The 120 MHz grade
+is the same database signed off at 8.333 ns, so its GDS, LEF, netlists and SPEF files are those of the
+base grade. It still has a folder of its own, because its SDC files and the models written from them are
 its own, and each grade's folder holds one complete, checked set of views.
 
 The GDS, both netlists, the SPEF files, the models and the SDC files differ between the grades, because the
@@ -90,6 +93,40 @@ database. A chip takes all its views of the block from one grade. ``make handoff
 views, and the screened views
 whenever the screened database exists (``make screened``), and ``make handoff HANDOFF_GRADES="a0 screened"``
 stops if it does not.
+
+Revision 2
+----------
+
+Revision 2 adds two engine registers and changes the revision byte; nothing else changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - address
+     - name
+     - access
+     - contents
+   * - ``0xF000``
+     - ``ENGINE_INFO``
+     - ro
+     - ``{16'h4D54, 8'h02, HEADS}``: revision ``8'h02`` (release 1.2 reads ``8'h01``)
+   * - ``0xF028``
+     - ``SERVO_ILIMIT``
+     - rw, E
+     - ``[30:0]`` integrator limit, ``[31]`` enable; refused while the engine runs
+   * - ``0xF02C``
+     - ``ENGINE_FLAGS``
+     - rw1c
+     - ``[0]`` integrator limited
+
+The servo's arithmetic with the limit is given in "Tracking engine interface, section Servo and solve".
+With ``SERVO_ILIMIT[31]`` clear, revision 2 computes as release 1.2. The ports, their pin positions, the
+port budgets, the clock and reset requirements and the supply pins are those of release 1.2, and the
+timing budgets of the section Port budgets hold unchanged for revision 2 and its screened grade. The
+132 new registers are on ``clk`` and in the block's own scan chains: chains 2, 3 and 4 hold 1,835, 1,936 and
+1,853 registers, the other ``clk`` chains 1,830 or 1,831 as before, and the ``pclk`` chain 86. Every
+register of release 1.2 keeps its place in its chain.
 
 Pins
 ====

@@ -11,7 +11,8 @@ set screened_case_ports {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode
 
 # repairs
 # Sign-off read 0.94 ns on two pins that the layout timer had inside 0.83 ns with a margin of 8%,
-# so slews are repaired to 20% inside the limit.
-set screened_slew_margin 20
+# so slews are repaired to 15% inside the limit (0.765 ns), which leaves room for that difference. At
+# 20% the ECO on revision 2 added 3.03% of the synthesized cells, over the 3% that the grade allows.
+set screened_slew_margin 15
 set screened_setup_margin 0.1
 set screened_rounds 4

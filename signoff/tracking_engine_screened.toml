@@ -16,8 +16,8 @@ start = "$a0/finish/tracking_engine.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the screened grade is an ECO on the routed revision 2 database that adds and resizes cells only"
 
-# goals of the ECO: no A0 instance moves or goes, and the changes stay within 3% of the synthesized
-# cells, which are fewer than the placed instances that the specification counts
+# goals of the ECO: no instance of revision 2 moves or goes, and the changes stay within 3% of the
+# synthesized cells, which are fewer than the placed instances that the specification counts
 [[goal]]
 figure = "cells_moved"
 max = 0

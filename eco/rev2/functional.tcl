@@ -3,7 +3,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 source flow/settings.tcl
 source flow/common.tcl
-source eco/settings.tcl
 source eco/rev2/settings.tcl
 set ::clock_tree_built 1
 set_thread_count $threads
@@ -12,10 +11,10 @@ set report_dir $build_dir/finish
 
 # routed release 1.2 database, both modes at every corner
 read_db $::env(START_DATABASE)
-foreach {corner lib rules} $screened_corners {
+foreach {corner lib rules} $rev2_corners {
   read_liberty $lib
 }
-foreach lib [concat {*}[dict values $screened_macro_libs]] {
+foreach lib [concat {*}[dict values $rev2_macro_libs]] {
   read_liberty $lib
 }
 set db [ord::get_db]
@@ -30,14 +29,14 @@ remove_fillers
 
 foreach {mode sdc} $rev2_modes {
   set_mode $mode
-  foreach {corner lib rules} $screened_corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [list $lib {*}[dict get $screened_macro_libs $corner]]
+  foreach {corner lib rules} $rev2_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [list $lib {*}[dict get $rev2_macro_libs $corner]]
   }
 }
 
 proc read_parasitics {label} {
-  global build_dir design screened_corners rev2_modes
-  foreach {corner lib rules} $screened_corners {
+  global build_dir design rev2_corners rev2_modes
+  foreach {corner lib rules} $rev2_corners {
     extract_parasitics -ext_model_file $rules
     write_spef $build_dir/finish/${design}_${label}_$corner.spef
     foreach {mode sdc} $rev2_modes {
@@ -99,6 +98,12 @@ proc leaf_driver {net} {
   return NULL
 }
 
+# Names read from a netlist are stored with their bus brackets escaped, as the netlist reader stores them;
+# a bare bracket reads as a bus bit in the SPEF, and sign-off's power check then missed the nets.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -144,7 +149,7 @@ proc leaf_net {kind args} {
     new {
       set name [lindex $args 0]
       if {![dict exists $new_nets $name]} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [database_name $name]]
         if {$net eq "NULL"} {
           error "functional eco: net $name exists already"
         }
@@ -191,7 +196,7 @@ foreach line $patch_lines {
       if {$master eq "NULL"} {
         error "functional eco: no cell $master_name"
       }
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [database_name $name]]
       if {$inst eq "NULL"} {
         error "functional eco: instance $name exists already"
       }
@@ -202,7 +207,7 @@ foreach line $patch_lines {
       foreach connection $connections {
         set pin_name [lindex $connection 0]
         if {[lindex $connection 1] eq "clock"} {
-          dict set register_clocks $name [lindex $connection 2]
+          dict set register_clocks [database_name $name] [lindex $connection 2]
           continue
         }
         [pin $inst $pin_name] connect [leaf_net {*}[lrange $connection 1 end]]

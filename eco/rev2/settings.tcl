@@ -1,11 +1,16 @@
+# corners: the flow's slow and fast, and the typical one, each with its SRAM views and extraction rules
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set rc_rules_typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set rev2_corners [list slow $slow_lib $rc_rules_slow typical $typical_lib $rc_rules_typical fast $fast_lib $rc_rules_fast]
+set rev2_macro_libs [dict create slow $macro_libs_slow typical $macro_libs fast $macro_libs_fast]
+
 # Revision 2 is timed in the 120 MHz grade's modes, the tighter of the two clocks that it ships at
 set rev2_modes {func constraints/grade120/func.sdc shift constraints/grade120/shift.sdc}
 set rev2_case_ports {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
 
-# Repairs within the change. Slews of the new logic are repaired as far inside the 1.5 ns limit as the
-# flow's own placement stage repairs them (0.83 ns), so that the screened grade's 0.9 ns target leaves
-# the new logic alone: at 20% the screened ECO on revision 2 needed 444 cells more than on release 1.2.
-set rev2_slew_margin 45
+# Repairs within the change. Slews are repaired to 20% inside the 1.5 ns limit: at 45%, as the flow's
+# placement stage repairs them, the rounds swung between -4.4 and -0.1 ns at 8.333 ns and ended at -0.94.
+set rev2_slew_margin 20
 set rev2_setup_margin 0.1
 set rev2_rounds 4
 
