@@ -622,7 +622,7 @@ The outline is derived from the same synthesis in "Tracking engine floorplan".
 Screened grade
 ==============
 
-The screened navigation grade is an ECO on the routed A0 database, with its own sign-off configuration ``tracking_engine_screened``. A0 and the screened grade both ship.
+The screened navigation grade is an ECO on the routed A0 database, with its own sign-off configuration ``tracking_engine_screened``. A0 and the screened grade both ship. From release 1.3 the base database is revision 2 (section Revision 2), and the screened ECO starts from it; in the counting below, A0 then stands for revision 2's database.
 
 .. list-table::
    :header-rows: 1
@@ -653,6 +653,36 @@ The 3% is taken over the instances of the routed A0 database less its filler, ta
 A change is an instance that is added or whose cell changes size.
 An added instance is legalized onto free sites, and that is the only move allowed. Every A0 instance, resized or not, keeps its place, and an A0 instance that moves or is removed fails the grade.
 
+Revision 2
+==========
+
+Revision 2 adds the integrator limit (section Integrator limit) as a functional ECO on release 1.2's
+routed A0 database. The frozen design keeps its files and rebuilds its database, whose final DEF is
+checked against the released one; the RTL and test changes are patches applied to a copy, and revision 2
+has its own sign-off configurations with the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - rule
+   * - start
+     - release 1.2's routed A0 database, checked against its final DEF's checksum
+   * - kept
+     - macros, pins and their order, outline, power grid, clock tree cells and their places, and every
+       release 1.2 cell's place and size
+   * - added
+     - the new logic and registers, buffers that carry release 1.2 signals to them, and repair buffers
+   * - removed
+     - only release 1.2 cells whose function the new logic replaces, each listed
+   * - new registers
+     - on a leaf of their own clock's tree outside every clock gate, and in the scan chains without
+       changing the order of release 1.2's registers
+   * - configurations
+     - ``tracking_engine_rev2`` (104 MHz) and ``tracking_engine_rev2_120`` (120 MHz), with a frozen table
+       against release 1.2; the screened grade's ``tracking_engine_screened`` reads revision 2
+
 Sign-off names
 ==============
 
@@ -663,7 +693,8 @@ Sign-off names
    * - item
      - name
    * - level and configuration
-     - ``tracking_engine``, signoff/tracking_engine.toml including signoff/tracking_engine.limits.toml
+     - ``tracking_engine``, signoff/tracking_engine.toml including signoff/tracking_engine.limits.toml;
+       revision 2: signoff/tracking_engine_rev2.toml and signoff/tracking_engine_rev2_120.toml
    * - modes
      - ``func``, ``shift``
    * - clocks

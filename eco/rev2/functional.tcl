@@ -380,8 +380,10 @@ foreach inst $waiting {
 # input takes the copy of its signal whose driver is nearest, found by following non-inverting buffers
 # from the net that the patch named; the reset bypass output alone drove 0.6 pF to the new cells. Each
 # buffer level counts as a distance, since the far end of a repair chain came 2.2 ns late.
+# Only release 1.2 buffers carry copies: a new buffer of the patch can read the net itself, and an input
+# moved behind it closed a loop through that buffer.
 proc signal_copies {net} {
-  global copy_depth
+  global copy_depth release_places
   set copies [list $net]
   set queue [list $net]
   dict set copy_depth [$net getName] 0
@@ -394,7 +396,8 @@ proc signal_copies {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]} {
+      if {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]
+          || ![dict exists $release_places [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -559,6 +562,7 @@ proc clock_leaves {port} {
 
 set leaves_by_clock {}
 set gained {}
+set new_leaves {}
 foreach inst $added_registers {
   set clock [dict get $register_clocks [$inst getName]]
   if {![dict exists $leaves_by_clock $clock]} {
@@ -583,6 +587,53 @@ foreach inst $added_registers {
   dict lappend gained [$best getName] [$inst getName]
   dict set changed_nets [$best getName] $best
 }
+
+# The release 1.2 leaves were at the tree's slew already (146.9 ps at tt), and three more sinks took them
+# to 231 ps. So the new registers of a leaf get a clock buffer of their own, of the leaf driver's cell and
+# fed from the leaf driver's input, and the release 1.2 leaf keeps its own sinks alone.
+set leaf_buffers {}
+dict for {leaf_name sinks} $gained {
+  set leaf [$block findNet $leaf_name]
+  set driver [leaf_driver $leaf]
+  set parent NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  if {$parent eq "NULL"} {
+    error "functional eco: clock leaf $leaf_name has no driver input"
+  }
+  set index [llength $leaf_buffers]
+  set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
+  set branch [odb::dbNet_create $block eco_clock_leaf_net_$index]
+  $branch setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $branch
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set clock_pin [pin [$block findInst $sink] CLK]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    lassign [[$block findInst $sink] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  lappend added_cells $buffer
+  lappend leaf_buffers $buffer
+  dict set changed_nets [$parent getName] $parent
+  dict set changed_nets [$leaf getName] $leaf
+  dict set new_leaves eco_clock_leaf_net_$index $sinks
+}
+puts "clock: [llength $leaf_buffers] leaf buffers added for the new registers"
 
 # Each new register enters the scan chain just ahead of the nearest frozen register on an ungated leaf
 # of the same clock, so the chain order of the frozen registers stays as it is.
@@ -671,7 +722,7 @@ foreach entry $moved_pins {
 foreach entry $stitched {
   puts $stream "scan $entry"
 }
-dict for {leaf sinks} $gained {
+dict for {leaf sinks} $new_leaves {
   puts $stream "clock $leaf [llength $sinks] [join $sinks { }]"
 }
 close $stream
@@ -722,7 +773,7 @@ write_db $report_dir/patched.odb
 read_parasitics patch
 report_scenes patch
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -format full_clock_expanded
-dict for {leaf sinks} $gained {
+dict for {leaf sinks} $new_leaves {
   set slews {}
   foreach sink $sinks {
     lappend slews [format %.3f [get_property [get_pins $sink/CLK] slew_max]]
