@@ -590,7 +590,9 @@ foreach inst $added_registers {
 
 # The release 1.2 leaves were at the tree's slew already (146.9 ps at tt), and three more sinks took them
 # to 231 ps. So the new registers of a leaf get a clock buffer of their own, of the leaf driver's cell and
-# fed from the leaf driver's input, and the release 1.2 leaf keeps its own sinks alone.
+# fed from the leaf driver's input, and the release 1.2 leaf keeps its own sinks alone. The buffer stands
+# beside the leaf driver, held there while the new cells are spread: placed among its sinks, it drew the
+# parent net out, and a port register on a sibling leaf came 0.56 ns after the mean.
 set leaf_buffers {}
 dict for {leaf_name sinks} $gained {
   set leaf [$block findNet $leaf_name]
@@ -615,17 +617,12 @@ dict for {leaf_name sinks} $gained {
       $iterm connect $branch
     }
   }
-  set sum_x 0
-  set sum_y 0
   foreach sink $sinks {
     set clock_pin [pin [$block findInst $sink] CLK]
     $clock_pin disconnect
     $clock_pin connect $branch
-    lassign [[$block findInst $sink] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
   }
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   lappend added_cells $buffer
   lappend leaf_buffers $buffer
@@ -694,9 +691,15 @@ dict for {name driver} $split_drivers {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus LOCKED
 }
+foreach buffer $leaf_buffers {
+  $buffer setPlacementStatus LOCKED
+}
 global_placement -incremental -density $place_density -keep_resize_below_overflow 0
 dict for {name driver} $split_drivers {
   [$block findInst $name] setPlacementStatus PLACED
+}
+foreach buffer $leaf_buffers {
+  $buffer setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {
