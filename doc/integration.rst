@@ -128,6 +128,11 @@ timing budgets of the section Port budgets hold unchanged for revision 2 and its
 1,853 registers, the other ``clk`` chains 1,830 or 1,831 as before, and the ``pclk`` chain 86. Every
 register of release 1.2 keeps its place in its chain.
 
+The pin positions, clock arrivals and model figures in the sections below were measured on release
+1.2's layout. On revision 2 the models' least period of ``clk`` at ss is 8.277 ns, and 9.015 ns for the
+screened grade, and the mean clock arrival at the port registers at ss is 3.87 ns (``make handoff`` and
+the sign-off clocks check on revision 2's working build).
+
 Pins
 ====
 

@@ -346,3 +346,19 @@ area without the SRAM macros.
      - none
      - 0
      - 1.42 / 1.42 / 1.43
+   * - :doc:`release_1_3` revision 2, attempts at 8.333 ns in the layout tool's timing: new logic from a build for speed; split buffers; split buffers held at their drivers
+     - functional ECO, routed
+     - -0.571 / -0.337 / +0.029
+     - not measured
+     - not measured
+     - none
+     - 0
+     - not measured
+   * - :doc:`release_1_3` revision 2 at 104 and 120 MHz and the screened grade on it, recording runs
+     - sign-off of the recorded figures, ``--record``: 13, 13 and 13 checks passed; ``make handoff`` 36 of 36
+     - +0.991 / +0.058 / +0.573
+     - 0
+     - +0.077 / +0.077 / +0.057
+     - none
+     - not run
+     - 1.44 / 1.44 / 1.45
