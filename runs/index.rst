@@ -362,3 +362,11 @@ area without the SRAM macros.
      - none
      - not run
      - 1.44 / 1.44 / 1.45
+   * - :doc:`release_1_3` revision 2 at 104 MHz, whole sign-off with the release bars on the working build of 0f76ce4
+     - sign-off, every check: SIGNOFF PASS, 31 passed
+     - +0.991
+     - 0
+     - +0.077
+     - none
+     - 0
+     - 1.44

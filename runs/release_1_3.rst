@@ -312,3 +312,26 @@ leaves share parent nets with the new leaf buffers. The clock slew at tt is 149.
 limit, and the port skew doubled to 0.230 ns, both within their limits. ``make handoff`` passed 36 of 36
 checks on the three shipping databases; the least period of ``clk`` at ss is 8.277 ns for revision 2
 and 9.015 ns for the screened grade, which so does not meet 120 MHz.
+
+Whole sign-off of revision 2 at 104 MHz
+=======================================
+
+After the recording runs, ``signoff run signoff/tracking_engine_rev2.toml --release`` ran alone on the
+working build of commit 0f76ce4 (13:25 to 14:06 UTC). It is not the clean-checkout release run, which
+was not made.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 854 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  frozen       7 of 7 items passed, 614 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  lvs          11 of 11 items passed, 1597 s
+   PASS  drc          3 of 3 items passed, 2424 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tracking_engine_rev2: 31 passed; not applicable: rebuilt, levels, faults
+
+Coverage was 99.155% of lines and 98.252% of branches, mutants 93.3% of 30 and 90% of 20 in control logic
+(one proved equivalent, one set aside by rule), and the IR drop 8.61 mV on ``VGND`` and 8.18 mV on
+``VPWR``.
