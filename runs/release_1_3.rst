@@ -18,7 +18,7 @@ the netlist that the screened ECO copies), and as a build for speed (``patch_syn
 logic is taken, because nothing around it can move once it is placed into the routed database.
 
 The equivalence checker lists the next-state points of the patched synthesis that differ from the frozen
-one, with registers paired by name (``tools/eqcheck_differences.sh``; stand-ins for the new registers make
+one, with registers paired by name (the difference script in tools/; stand-ins for the new registers make
 the pairing one to one). Every register of a listed vector is taken. ``scripts/netlist_patch.py`` copies
 the fan-in cone of each such register pin, up to registers, ports, macros and kept cells such as the reset
 bypass multiplexers, into a list of edits for the routed database. The first version of the list came
