@@ -295,7 +295,7 @@ Clocks and resets
      - core clock, rising edge
    * - ``pclk``
      - 40 ns (25 MHz) in both modes
-     - APB clock, rising edge, asynchronous to ``clk`` in ``func``
+     - APB clock, rising edge, asynchronous to ``clk`` in ``func``. ``pclk`` may stop while no APB access is open, but not while a reset is asserted.
    * - ``rst_n``
      - active low, asynchronous at the port
      - resets the ``clk`` domain; asserted for at least 160 ns

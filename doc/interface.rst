@@ -195,10 +195,10 @@ Sweep boundary
 When the last dwell of a sweep ends the head does, in one cycle: swap the sum banks, clear the visited bits of the new current bank, copy each line's ``NEXT`` into ``WORKING`` and count the sweep in ``SWEEP_COUNT``.
 It raises its update request once the last dwell's sums and visited bit are in the finished bank, at most 6 cycles after the boundary. Bins of the next sweep go to the new current bank from the first one.
 The update request stays up until the shared unit has written the line's new ``NEXT`` and ``INTEGRATOR`` words of every line and then ``UPDATE_DONE``.
-The update counts as outstanding from its boundary until ``UPDATE_DONE``, also in the cycles before the request rises, and ``HEAD_STATUS[1]`` shows it over that time.
-If a sweep ends while the head's previous update is outstanding, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. The hop latency of that hop is then longer than 4 cycles.
+The update counts as outstanding from its boundary until ``UPDATE_DONE``, also in the cycles before the request rises, and ``HEAD_STATUS[1]`` shows it from the cycle after the boundary.
+If a sweep ends while the head's previous update is outstanding, the head holds at the boundary: it sets ``HEAD_FLAGS.overrun``, sends no tuning word and ignores bins until the request falls, then takes the boundary as above and goes on. ``RUN`` is sampled when the held boundary is taken. ``HEAD_STATUS[1]`` then reads 0 for one cycle, the cycle in which the held boundary is taken. The hop latency of that hop is then longer than 4 cycles.
 
-A rising ``RUN`` bit arms a start, which is taken once the head is stopped and not pending. Starting a head copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
+A rising ``RUN`` bit arms a start, which is taken once the head is stopped and not pending. Clearing ``RUN`` before the start is taken cancels it. A start taken in the cycle in which ``RUN`` is cleared stands, and the head finishes that sweep and stops. Starting a head copies ``NEXT`` into ``WORKING``, clears the visited bits of the current bank, and sends the first tuning word within 8 cycles of the APB write. No update request is raised at a start.
 Clearing a head's ``RUN`` bit lets the head finish its sweep. At that sweep's boundary the head swaps banks and raises its update request as usual, then stops instead of sending a tuning word.
 If ``LINE_ENABLE`` is zero when the start would be taken, the start is dropped and ``RUN`` must rise again. A ``RUN`` bit set again before the stopping boundary lets the head go on as if it had never been cleared, because the bit is sampled at the boundary.
 A head accepts bins from the cycle of its first tuning word after a start or after an overrun hold ends. Bins before that are ignored and counted.
@@ -338,7 +338,7 @@ Head region
    * - ``0xA10``
      - ``HEAD_STATUS``
      - ro
-     - ``[0]`` running, ``[1]`` update request, ``[2]`` current bank, ``[3]`` held for overrun, ``[15:8]`` visited bits of the current bank, ``[23:16]`` visited bits of the finished bank
+     - ``[0]`` running, ``[1]`` update outstanding, ``[2]`` current bank, ``[3]`` held for overrun, ``[15:8]`` visited bits of the current bank, ``[23:16]`` visited bits of the finished bank
    * - ``0xA14``
      - ``HEAD_FLAGS``
      - rw1c
@@ -413,7 +413,7 @@ Engine registers
    * - ``0xF024``
      - ``HEAD_PENDING``
      - ro
-     - one bit a head, as ``HEAD_STATUS[1]``
+     - one bit a head, the update request, which rises up to 6 cycles after the boundary and falls at ``UPDATE_DONE`` (``HEAD_STATUS[1]`` is set from the cycle after the boundary)
    * - ``0xF028``
      - ``SERVO_ILIMIT``
      - rw, E
@@ -427,8 +427,9 @@ The engine is running while any head is running or pending, or the shared unit i
 Engine registers reset with the core reset to zero, ``SERVO_ILIMIT`` and ``ENGINE_FLAGS`` included. In revision 1 the offsets ``0xF028`` and ``0xF02C`` are not mapped.
 
 A ``COMMAND`` bit written while the same change is already pending has no further effect.
-The pseudo-inverse bank in use changes at the start of the next head's service, or at once if the shared unit is idle.
-The snapshot banks exchange between two heads' services, or at once if the shared unit is idle.
+The pseudo-inverse bank in use changes at the start of the next head's service, or at once while no servo or solve is under way. A head's solve uses the bank in use from the start of its service.
+The snapshot banks exchange between two records, at once if none is being written. A head's record is started before its ``UPDATE_DONE``, so an exchange commanded after the update is done leaves the record in the bank that the host can then read.
+A change still pending when the shared unit goes idle acts then.
 
 Pseudo-inverse banks
 --------------------
@@ -486,14 +487,16 @@ Where requests meet
    * - two host commands of the same kind before the first acts
      - one change.
    * - a bank change command during a head's service
-     - takes effect at the next head's service; a record never mixes two pseudo-inverse banks.
+     - takes effect after that head's solve, at the next head's service at the latest; a record never mixes two pseudo-inverse banks.
+   * - host read of a snapshot bank, and an exchange that makes it the write bank before the read is granted
+     - the read is refused.
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asynchronous at the port. Each reset's minimum length is 160 ns, which is 4 ``pclk`` periods: the other domain's two-flop synchronizer takes up to 3 periods of its own clock to see it, and the domain's own synchronizer 2 more of its own.
 
-Every register that drives a memory's inputs, and all other control state and valid bits of the ``clk`` domain, is reset synchronously, two ``clk`` cycles after ``rst_n`` falls, so a memory access is never cut inside a cycle. Data registers behind a valid bit have no reset. ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid`` fall at once with ``rst_n``.
+Every register that drives a memory's inputs, and all other control state and valid bits of the ``clk`` domain, is reset synchronously, two ``clk`` cycles after ``rst_n`` falls, so a memory access is never cut inside a cycle. Data registers behind a valid bit, except ``tune_word``, have no reset. ``tune_strobe``, ``res_tvalid`` and ``raw_out_valid`` fall at once with ``rst_n``.
 
 While the ``clk`` domain is in reset, tuning strobes, ``res_tvalid`` and ``raw_out_valid`` are low, bins are ignored, and an APB access completes with an error and no effect.
 While the ``pclk`` domain is in reset, ``apb_pready`` is low, so an access started in the first cycles after ``presetn`` rises waits until the bridge is out of reset and then completes as usual.
@@ -511,10 +514,10 @@ An APB access cut by a reset takes full effect or none:
      - error response, no effect
      - no effect
    * - request seen, access under way in the ``clk`` domain
-     - error response; a write takes full effect or none
+     - error response, or a normal one if the acknowledge reaches the ``pclk`` side before the reset does; a write takes full effect or none, never after the reset, and full effect where the response is normal
      - a write takes full effect; a read has no effect
    * - acknowledge returned, transfer not yet complete
-     - a write has taken full effect; the response is an error
+     - a write has taken full effect; the response is normal if the acknowledge reaches the ``pclk`` side before the reset does, else an error
      - the write has taken full effect
    * - the first access after the reset ends
      - error response and no effect while the ``pclk`` side still sees the reset (at most 3 ``pclk`` cycles), else as usual

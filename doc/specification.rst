@@ -189,7 +189,7 @@ The reads of the next waiting head are issued while the current head is served, 
 The 20 pseudo-inverse words of the head are read from the bank in use, and the record is written as 16 words into the snapshot write bank.
 
 The next head is chosen in round-robin order when its first read is issued: the lowest waiting head number above the head chosen last, or the lowest waiting head when none is above it. Head 0 comes first after reset, and a head that overruns in every sweep cannot keep a higher head waiting. A head whose request rises after the choice waits for the following one.
-An update counts as outstanding from its sweep boundary, a few cycles before the request rises, until ``UPDATE_DONE``, and ``HEAD_STATUS[1]`` shows it over that whole time.
+An update counts as outstanding from its sweep boundary, a few cycles before the request rises, until ``UPDATE_DONE``, and ``HEAD_STATUS[1]`` shows it from the cycle after the boundary, as "Tracking engine interface, section Sweep boundary" gives.
 
 Resources
 ---------
@@ -389,14 +389,14 @@ A host write to the word that is prefetched in the same cycle is seen from the n
 Pseudo-inverse banks
 --------------------
 
-The shared unit reads the bank in use. A bank change command takes effect at the start of the next head's service, so a record never mixes two banks, and ``ENGINE_STATUS[2]`` shows the bank in use.
+The shared unit reads the bank in use. A bank change command takes effect between two heads' solves, never inside one, so a record never mixes two banks, and ``ENGINE_STATUS[2]`` shows the bank in use.
 The engine counts as running until no head is running or pending and the shared unit is idle. While it runs, host writes to the bank in use, or to the bank named by a pending change, are refused, so a solve never reads a table that the host is rewriting.
 
 Snapshot banks
 --------------
 
 The shared unit writes the write bank, the result stream reads the bank stored with each pending record, and the host may read the other bank.
-The banks exchange on a host command between two heads' services.
+The banks exchange on a host command between two records, as "Tracking engine interface, section Engine registers" states.
 Each record, once written, is pending together with the number of the bank that holds it, and the stream reads that bank whatever exchanges follow. A bank exchange thus never sends an older record as new or mixes two records in one beat.
 The stream reads the four words of a record in at most four cycles. The shared unit does not start a head's record while the stream reads that head's record, and the stream does not take a record that is being written.
 
