@@ -426,7 +426,7 @@ more weakly than by ``sky130_fd_sc_hd__buf_4``, and every output can drive at le
      - tester
 
 The first six rows are the targets of the specification, locked in the block's sign-off limits, and all
-three grades met them at every corner in release 1.2's release run. The scan rows give
+three grades met them at every corner in release 1.3's release run. The scan rows give
 each scan port a quarter of its chain's clock. ``rst_n`` and ``presetn`` have no budget against a clock. They
 are bounded by one core period (9.615 ns, 8.333 ns in the 120 MHz grade) from the port in ``func``, and by 30 ns in ``shift``, where they
 bypass their synchronizers and the tester drives them like the scan inputs.
@@ -517,12 +517,12 @@ across the block.
 
 The static IR-drop limit is 3% on each rail at ss_100C_1v60 (48 mV on 1.60 V), and the drops of the chip's
 mesh and of the block's grid add. The block's share is 1% (16 mV) from the ends of its straps to its cells,
-and the chip's mesh takes the other 2% (32 mV) up to those ends. In release 1.2's release run the block's
-grid measured, on the bench's workload at ss_100C_1v60 and fed at the 108 strap ends of each net, 7.97 mV on
-``VPWR`` (0.50%) and 8.44 mV on ``VGND`` (0.53%) for A0 at 113.7 mW, 8.95 and 9.54 mV (0.60%) for the 120 MHz
-grade at 122.7 mW, and 7.94 and 8.30 mV for the screened grade at 113.9 mW (run record "Release 1.2: make
-signoff from a clean checkout"). The chip's mesh must carry that current, 77 mA at 1.60 V for the 120 MHz
-grade and 71 mA for the others, to the block. The SRAMs' share of that power is taken as their pin power
+and the chip's mesh takes the other 2% (32 mV) up to those ends. In release 1.3's release run the block's
+grid measured, on the bench's workload at ss_100C_1v60 and fed at the 108 strap ends of each net, 8.18 mV on
+``VPWR`` (0.51%) and 8.61 mV on ``VGND`` (0.54%) for revision 2 at 116.1 mW, 9.20 and 9.74 mV (0.61%) for the
+120 MHz grade at 125.4 mW, and 8.16 and 8.55 mV for the screened grade at 116.1 mW (run record "Release 1.3:
+the integrator limit as a functional ECO", section Release run from a clean checkout). The chip's mesh must
+carry that current, 78 mA at 1.60 V for the 120 MHz grade and 73 mA for the others, to the block. The SRAMs' share of that power is taken as their pin power
 from the typical view and 5 mW each, so it is an estimate. The block's own
 sign-off still holds it to the 3% of the specification, so a later run of the block that measures more than
 1% must be reported to the chip as a change of the share.

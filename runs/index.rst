@@ -370,3 +370,11 @@ area without the SRAM macros.
      - none
      - 0
      - 1.44
+   * - :doc:`release_1_3` revision 2 at 104 and 120 MHz and the screened grade on it, release 1.3, make signoff from a clean checkout of 417e36a, ``--release``
+     - sign-off, every check: SIGNOFF PASS, 31, 31 and 31 passed; every own check passed
+     - +0.991 / +0.058 / +0.573
+     - 0
+     - +0.077 / +0.077 / +0.057
+     - none
+     - 0
+     - 1.44 / 1.44 / 1.45

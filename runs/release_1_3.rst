@@ -318,7 +318,7 @@ Whole sign-off of revision 2 at 104 MHz
 
 After the recording runs, ``signoff run signoff/tracking_engine_rev2.toml --release`` ran alone on the
 working build of commit 0f76ce4 (13:25 to 14:06 UTC). It is not the clean-checkout release run, which
-was not made.
+follows in the next section.
 
 .. code-block:: text
 
@@ -335,3 +335,130 @@ was not made.
 Coverage was 99.155% of lines and 98.252% of branches, mutants 93.3% of 30 and 90% of 20 in control logic
 (one proved equivalent, one set aside by rule), and the IR drop 8.61 mV on ``VGND`` and 8.18 mV on
 ``VPWR``.
+
+Release run from a clean checkout
+=================================
+
+``make signoff`` ran in a fresh clone of commit 417e36a, beside the project's other checkouts, with an
+empty environment (``env -i``, a new ``HOME`` and only ``PATH`` kept), an empty build folder and the
+sign-off command's release checks:
+
+.. code-block:: sh
+
+   env -i HOME=<empty folder> PATH="$PATH" make signoff SIGNOFF_FLAGS=--release
+
+The target rebuilt release 1.2's A0 database from its RTL and checked the final DEF against
+``eco/rev2/release_1_2.sha256`` (``build/tracking_engine/finish/tracking_engine.def: OK``), applied the
+patches, synthesized the patched RTL, ran the ECO stage, every own check of revision 2 and ``signoff run
+--release`` on ``tracking_engine_rev2`` and ``tracking_engine_rev2_120``, then built the screened grade on
+revision 2's database, ran its own checks and ``signoff run --release`` on ``tracking_engine_screened``,
+and last the own count of the screened ECO's changes. Nothing else heavy ran on the machine. It took 176
+minutes (01:17 to 04:13 UTC); DRC took 2,835, 3,312 and 3,292 s of the three sign-offs, LVS 1,945, 2,243
+and 2,235 s.
+
+.. code-block:: text
+
+   build/tracking_engine/finish/tracking_engine.def: OK
+   scan load passed: 4096 words in 10 macros unchanged after 3904 shifts on 17 chains
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tracking_engine_rev2: 31 passed; not applicable: rebuilt, levels, faults
+   revision 2 own checks passed: rev2-macro-inputs rev2-equivalence rev2-hold-buffers rev2-scan-order rev2-scan-shift rev2-scan-load rev2-reset-check rev2-routed-equivalence
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tracking_engine_rev2_120: 31 passed; not applicable: rebuilt, levels, faults
+   scan shift passed: 17 chains at 37.6 us
+   scan load passed: 4096 words in 10 macros unchanged after 3904 shifts on 17 chains
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tracking_engine_screened: 31 passed; not applicable: rebuilt, levels, faults
+   A0 instances without fill, taps and antenna diodes: 116348
+   added 1531, resized 0: 1.32% (limit 3%)
+   A0 instances moved 0, removed 0
+   screened changes passed
+   revision 2 at 104 and 120 MHz and the screened grade: own checks and sign-off passed
+
+make exited 0. The three report.json files hold ``"release": true`` and an empty ``not_run`` list. The
+record checks compared 19, 19 and 20 figures with runs/signoff.csv, written by the recording runs of the
+working build of 0f76ce4, and every one agreed. The own count of the screened changes takes revision 2's
+routed instances without fill, taps and antenna diodes as its base (116,348), so it reads 1.32% where
+sign-off's share of the synthesized cells reads 1.72%.
+
+The final DEFs of the release build have these SHA-256 sums, for a later rebuild to compare:
+
+.. code-block:: text
+
+   6392dbe693c0bee259b9f9e462b22b4490a2279624f2d5818c409ff60d628f91  release 1.2, A0 (the committed sum)
+   3d01b56a378af9625fcc24db0200e5c5d5ae66b9d1b2414f1045caa929f6c4fd  revision 2
+   1f031e9af026dc3e5acb43224e8e15e3e6bd3650982197ba39cf7c9553c975dd  screened grade on revision 2
+
+Figures of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (sign-off, release run)
+     - revision 2, 104 MHz
+     - revision 2, 120 MHz
+     - screened, 104 MHz
+   * - power on the workload, ss_100C_1v60
+     - 116.1 mW
+     - 125.4 mW
+     - 116.1 mW
+   * - setup, func, ss / tt / ff (ns)
+     - +0.991 / +2.691 / +3.388
+     - +0.058 / +1.723 / +2.222
+     - +0.573 / +2.536 / +3.296
+   * - setup, shift, ss / tt / ff (ns)
+     - +5.580 / +7.632 / +8.391
+     - +4.298 / +6.350 / +7.109
+     - +5.553 / +7.628 / +8.392
+   * - hold, both modes, ss / tt / ff (ns)
+     - +0.345 / +0.153 / +0.077
+     - +0.345 / +0.153 / +0.077
+     - +0.322 / +0.131 / +0.057
+   * - worst transition, ss
+     - 1.200 ns at ``rebuffer512/A`` (limit 1.5)
+     - the same
+     - 0.843 ns at ``hold46009/A`` (limit 0.9)
+   * - clock slew, tt; port skew; clock latency, ss
+     - 149.2 ps; 0.230 ns; 3.87 ns
+     - the same
+     - 149.6 ps; 0.239 ns; 3.87 ns
+   * - IR drop, ``VGND`` and ``VPWR``
+     - 8.61 mV (0.54%) and 8.18 mV
+     - 9.74 mV (0.61%) and 9.20 mV
+     - 8.55 mV (0.53%) and 8.16 mV
+   * - changes (sign-off frozen check)
+     - 3,469 added, 609 removed, 0 resized, 0 moved
+     - the same
+     - 1,531 added (1.72%), 0 removed, resized or moved
+   * - hold buffers (own script)
+     - 1.19%
+     - the same
+     - 1.18%
+   * - coverage, lines and branches; mutants, all and control
+     - 99.2% and 98.3%; 93.3% and 90%
+     - the same
+     - the same
+   * - gate-level bench; DRC; LVS
+     - 24 of 24; 0; clean
+     - 24 of 24; 0; clean
+     - 24 of 24; 0; clean
+
+Every figure equals the working build's (sections Before and after and Whole sign-off of revision 2 at
+104 MHz). The surviving mutants are the reset bypass port (``reset_bypass.sv`` line 11), ``servo_solver.sv``
+line 357, the weight RAM's deferral (``weight_ram.sv`` line 46) and mutant 108 (``servo_solver.sv`` line
+343, fetch logic). In the screened sign-off the ``rtl`` check notes that 57 of 89,645 compare points, bits
+of ``solver.byte_product``, rest on 20,000 random cycles rather than a proof. The project's own
+equivalence checks of the screened netlist in the same run ended in proofs: to the patched RTL with
+``scan_en`` held at 0 and registers matched freely, and to revision 2's netlist register by register.
+
+The ECO stage's last line counts the filler cells as added (``148795 cells added``), since it compares
+with release 1.2's cells after fill; the counts of its rounds, and sign-off's frozen check, leave fill out.
+
+Not run in the release run
+--------------------------
+
+``make handoff`` is not part of ``make signoff``; it ran on the working build of 0f76ce4 (section Before
+and after). ``make signoff-frozen``, the frozen design's own configurations, was not run;
+release 1.2's database was rebuilt and matched its checksum.
