@@ -325,7 +325,7 @@ up to the pin's maximum transition in the model, which is the grade's transition
 edge. Every SRAM read is launched by the falling edge and captured by the next rising edge, so it limits the
 period at twice its slack, and at tt_025C_1v80 and ff_n40C_1v95 the models' ``clk`` figure is that of an
 SRAM read at a 1.5 ns transition. With a sharp edge at the pin the block needs less, as the table gives
-for release 1.2's layout (``make handoff``). A0 and the 120 MHz grade share the database and give the same
+for release 1.3's layout (``make handoff`` on the release build of 417e36a). A0 and the 120 MHz grade share the database and give the same
 figures; the screened grade's clock pin takes 0.9 ns at most.
 
 .. list-table::
@@ -337,28 +337,28 @@ figures; the screened grade's clock pin takes 0.9 ns at most.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, A0 and 120 MHz model (1.5 ns transition)
-     - 8.087
-     - 5.044
-     - 4.216
+     - 8.277
+     - 5.039
+     - 4.213
    * - ``clk``, A0 and 120 MHz, sharp edge
-     - 8.087
-     - 4.332
-     - 3.225
+     - 8.277
+     - 4.380
+     - 3.223
    * - ``clk``, screened model (0.9 ns transition)
-     - 8.417
-     - 4.973
-     - 3.932
+     - 9.015
+     - 5.039
+     - 3.971
    * - ``pclk``, A0 and 120 MHz model
-     - 7.870
+     - 7.871
      - 4.248
-     - 2.588
+     - 2.587
    * - ``pclk``, screened model
-     - 8.123
-     - 4.381
-     - 2.676
+     - 8.110
+     - 4.374
+     - 2.672
 
 The ss figure of ``clk`` lies under 8.333 ns in A0 and the 120 MHz grade, so the 120 MHz model claims no
-period that the block does not meet. The screened grade's 8.417 ns is over it: the screened grade is signed
+period that the block does not meet. The screened grade's 9.015 ns is over it: the screened grade is signed
 off at 104 MHz only. Every model's figure agrees with flat timing of the routed block within 0.1 ps.
 
 Each macro wrapper holds its SRAM deselected while ``scan_en`` is high or the core reset is asserted, so a
@@ -436,11 +436,11 @@ the single-file SDC this arrival is that of one register, the clock pin nearest 
 corners, named by ``-reference_pin``. With the timing models the chip sees only the clock pin, so a check of
 the block's ports with the models alone must move each budget by that register's clock arrival: an input
 delay by its late arrival (or its early arrival for the minimum), an output delay by minus its early arrival
-(or minus its late arrival for the minimum). The arrivals are those below (``make handoff`` on release 1.2's layout, run
-record "Release 1.2: a buffer at every input pin"). The ECO's buffers change the loads of the tree's leaf
-nets slightly, so the screened grade has other reference registers: for ``clk``,
-``head[2].unit.lines.nominal[166]`` against A0's ``head[1].unit.lines.line_sums[6].bank_sums[0].value[32]``,
-and for ``pclk``, ``bridge.held_write`` against A0's ``bridge.apb_prdata[7]``. The 120 MHz grade has A0's. Once the chip's tree balances the block's clock pins as required above, its own registers
+(or minus its late arrival for the minimum). The arrivals are those below (``make handoff`` on the release
+build of 417e36a). The ECO's buffers change the loads of the tree's leaf nets slightly, so the screened
+grade has another reference register for ``clk``, ``head[0].unit.lines.integrator[67]`` against A0's
+``head[1].unit.lines.line_sums[5].bank_sums[0].value[30]``. Both take ``bridge.held_write`` for ``pclk``, and
+the 120 MHz grade has A0's. Once the chip's tree balances the block's clock pins as required above, its own registers
 arrive at the same time, and the budgets hold as written between them and the block's pins.
 
 .. list-table::
@@ -452,21 +452,21 @@ arrive at the same time, and the budgets hold as written between them and the bl
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, A0 and 120 MHz
-     - 3.663 / 4.049
-     - 2.010 / 2.221
-     - 1.334 / 1.475
+     - 3.678 / 4.066
+     - 2.019 / 2.232
+     - 1.340 / 1.481
    * - ``pclk``, A0 and 120 MHz
-     - 2.070 / 2.288
-     - 1.156 / 1.277
-     - 0.772 / 0.853
+     - 2.069 / 2.287
+     - 1.157 / 1.279
+     - 0.768 / 0.849
    * - ``clk``, screened
-     - 3.664 / 4.049
-     - 2.010 / 2.222
-     - 1.336 / 1.477
+     - 3.679 / 4.066
+     - 2.019 / 2.231
+     - 1.341 / 1.482
    * - ``pclk``, screened
-     - 2.064 / 2.281
-     - 1.154 / 1.276
-     - 0.767 / 0.847
+     - 2.067 / 2.284
+     - 1.156 / 1.277
+     - 0.767 / 0.848
 
 The models carry the block's own derates in their setup and hold checks: 5% on cells and wires, and 10% on
 the SRAMs, whose views are typical only. Their delay arcs, from a clock pin to an output and along the clock
@@ -474,7 +474,7 @@ tree, are not derated. The chip must therefore derate the block's instance by 5%
 ``set_timing_derate -cell_delay``, as it derates its own cells, and must not derate the model's checks
 (``-cell_check``) again. Timed so, with the budgets above, the models give the slack of every port group
 within 11.4 ps of the block's flat timing with its SPEF at every corner, in all three grades (``make
-handoff`` on release 1.2's layout).
+handoff`` on the release build of 417e36a).
 
 That flat timing takes no credit for clock reconvergence, because a chip register that times against the
 block is never clocked through the block's own tree. The block's sign-off timing takes it, along the common
@@ -565,16 +565,16 @@ model and at the pin's maximum transition, and the worst of these is compared.
 
 A model differs from the flat timing only through the interpolation of its tables in slew and load, and
 through the slew at its pins, which it was written without. 20 ps leaves room for that, about twice the largest
-difference found on release 1.2's layout (11.4 ps, ``res_*`` output setup at ss, model pessimistic), and is half of the A0 hold uncertainty and a third of the screened grade's,
+difference found on release 1.2's and release 1.3's layouts (11.4 ps, ``res_*`` output setup at ss, model pessimistic), and is half of the A0 hold uncertainty and a third of the screened grade's,
 so a model that passes cannot take up more than half of the hold margin that the constraints keep.
 
 On the layout of release 1.2's first release run the check failed for A0 and the 120 MHz grade on one
 group: the ``bin_*`` input setup at ss_100C_1v60, where the model gave 1.899 ns against the flat 1.934 ns,
 35.4 ps less. The port ``bin_last[2]`` had its first cell, a repair buffer, 657 um from its pin, so the model
 lumped 0.103 pF at the pin. The layout now puts a buffer at every signal input pin and keeps the net from
-pin to buffer through the repairs (run record "Release 1.2: a buffer at every input pin"). On release 1.2's
-layout every check of the views passes for all three grades (36 of 36), and the ``bin_*`` groups are within
-2.5 ps of flat timing at every corner.
+pin to buffer through the repairs (run record "Release 1.2: a buffer at every input pin"). On release 1.3's
+layout every check of the views passes for all three grades (36 of 36, release build of 417e36a), and the
+``bin_*`` groups are within 3.0 ps of flat timing at every corner.
 
 The netlists and the SPEF files are written from the same database in the same way as the layout flow's,
 and the GDS is copied from it, and none of these is checked further here.

@@ -459,6 +459,42 @@ with release 1.2's cells after fill; the counts of its rounds, and sign-off's fr
 Not run in the release run
 --------------------------
 
-``make handoff`` is not part of ``make signoff``; it ran on the working build of 0f76ce4 (section Before
-and after). ``make signoff-frozen``, the frozen design's own configurations, was not run;
+``make handoff`` is not part of ``make signoff``; it ran afterwards in the same clone (next section).
+``make signoff-frozen``, the frozen design's own configurations, was not run;
 release 1.2's database was rebuilt and matched its checksum.
+
+Hand-off views of the release build
+-----------------------------------
+
+``env -i HOME=<empty folder> PATH="$PATH" make -j2 handoff THREADS=1`` ran in the same clone after the
+release run, alone on the machine, in 14 minutes (04:26 to 04:41 UTC). Every check passed for the three
+grades (36 of 36) and make exited 0. Least periods from the views, each equal to flat timing within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - least period (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``, revision 2 and 120 MHz models
+     - 8.277
+     - 5.039
+     - 4.213
+   * - ``clk``, screened model
+     - 9.015
+     - 5.039
+     - 3.971
+   * - ``pclk``, revision 2 and 120 MHz models
+     - 7.871
+     - 4.248
+     - 2.587
+   * - ``pclk``, screened model
+     - 8.110
+     - 4.374
+     - 2.672
+
+The port groups of the models agree with flat timing within 11.4 ps (``res_*`` output setup at ss, model
+pessimistic); the ``bin_*`` groups within 3.0 ps. The least periods at ss equal those of the
+working build of 0f76ce4 (8.277 and 9.015 ns). The integration manual takes its hand-off tables from this run.
