@@ -498,3 +498,10 @@ grades (36 of 36) and make exited 0. Least periods from the views, each equal to
 The port groups of the models agree with flat timing within 11.4 ps (``res_*`` output setup at ss, model
 pessimistic); the ``bin_*`` groups within 3.0 ps. The least periods at ss equal those of the
 working build of 0f76ce4 (8.277 and 9.015 ns). The integration manual takes its hand-off tables from this run.
+
+``make rev2-bench rev2-bench-plant`` then ran in the same clone and environment in 46 s:
+
+.. code-block:: text
+
+   bench: 12 passed, 0 failed
+   plants: 5 caught, 0 missed
