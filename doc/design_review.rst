@@ -143,7 +143,7 @@ Findings R1 to R11 come from the first round and S1 to S5 from the second. T1 to
      - Editing rtl/, tb/ and the constraints in place changes the inputs whose content the synthesis and placement stages hash, so a clean build would synthesize and place A0 anew: not release 1.2's database, and nothing left to compare the ECO's start with.
      - serious
      - The frozen design's files stay at release 1.2. The RTL, test and model changes are patches in eco/rev2/, applied by make to a copy under the build folder, and the ECO stage first checks the rebuilt release 1.2 DEF against a committed checksum. Revision 2 has its own configurations with the locked limits and a frozen table.
-     - release run (checksum matched, lock check with tb/ and model/ unchanged, frozen check of revision 2 against release 1.2)
+     - release run of 417e36a (checksum matched, lock check with tb/ and model/ unchanged, frozen check of revision 2 against release 1.2)
    * - V2
      - Own checks, hand-off, screened ECO and the 120 MHz configuration read release 1.2's synthesis and layout folders, so they would pass on the old netlist, and the equivalence checks would compare a netlist holding the limit with release 1.2's synthesis.
      - serious
