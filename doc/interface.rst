@@ -427,7 +427,7 @@ The engine is running while any head is running or pending, or the shared unit i
 Engine registers reset with the core reset to zero, ``SERVO_ILIMIT`` and ``ENGINE_FLAGS`` included. In revision 1 the offsets ``0xF028`` and ``0xF02C`` are not mapped.
 
 A ``COMMAND`` bit written while the same change is already pending has no further effect.
-The pseudo-inverse bank in use changes at the start of the next head's service, or at once while no servo or solve is under way. A head's solve uses the bank in use from the start of its service.
+A pending pseudo-inverse bank change acts when a head's servo starts, or at once while no head is between the start of its servo and the end of its solve. A head's solve uses the bank in use when its servo starts.
 The snapshot banks exchange between two records, at once if none is being written. A head's record is started before its ``UPDATE_DONE``, so an exchange commanded after the update is done leaves the record in the bank that the host can then read.
 A change still pending when the shared unit goes idle acts then.
 
@@ -487,7 +487,7 @@ Where requests meet
    * - two host commands of the same kind before the first acts
      - one change.
    * - a bank change command during a head's service
-     - takes effect after that head's solve, at the next head's service at the latest; a record never mixes two pseudo-inverse banks.
+     - acts at the next servo start at the latest, never between a head's servo start and the end of its solve; a record never mixes two pseudo-inverse banks.
    * - host read of a snapshot bank, and an exchange that makes it the write bank before the read is granted
      - the read is refused.
 
